@@ -840,7 +840,7 @@ gates. All ports are on ``rt_clk``.
      - lookup port of a LOOKUP, or the port named by a REPLAY
    * - ``cmd_pend``
      - in
-     - 3
+     - 4
      - pending entry (FILL1, FILL2, CANCEL)
    * - ``cmd_gen``
      - in
@@ -913,7 +913,7 @@ gates. All ports are on ``rt_clk``.
      - instance ID
    * - ``miss_pend``
      - out
-     - 3
+     - 4
      - pending entry that its fills and cancel will name
    * - ``miss_prefetch``
      - out
@@ -930,7 +930,7 @@ gates. All ports are on ``rt_clk``.
    * - ``full_pend``
      - out
      - 1
-     - all 8 pending entries are allocated
+     - all 12 pending entries are allocated
    * - ``busy``
      - out
      - 1
@@ -1042,7 +1042,7 @@ is full. A tag compare that hits in more than one way is an assertion failure.
   holds more than its share less 4 entries or the queue holds more than
   REPLAY_DEPTH - 4. The margin of 4 covers the lookups already between the top's E1
   register and E4 when the top sees the flag. ``full_pend`` is registered and high
-  when all 8 pending entries are allocated after the edge. ``replay_valid[p]`` is
+  when all 12 pending entries are allocated after the edge. ``replay_valid[p]`` is
   registered, and a REPLAY that finds no ready entry is a bubble.
 * Misses leave in allocation order, at most one per pending entry.
 * Victim. Each set has three pseudo-LRU bits, cleared by ``rst_n`` and kept through

@@ -176,8 +176,8 @@ the data write.
 Pending table
 -------------
 
-Eight pending entries hold the misses of a bank, each with its instance ID and victim
-way. On a miss the bank takes the lowest free entry and a victim (tree pseudo-LRU over
+``PENDING_DEPTH`` pending entries (12) hold the misses of a bank, each with its
+instance ID and victim way. The size is derived under Miss sequencer. On a miss the bank takes the lowest free entry and a victim (tree pseudo-LRU over
 the ways without a pending fill, encoded as in doc/interface.rst), queues the lookup
 linked to the entry and sends a miss to the sequencer. A lookup that matches a pending
 entry joins the queue without a new miss. A bank sends its misses in allocation order
@@ -219,18 +219,18 @@ port's replays.
 * Full flags. ``full_replay[p]`` is registered and rises 4 entries before the port's
   share or the whole queue is used. The margin covers the lookups already between the
   top's E1 register and E4 when the top first sees the flag (E1, E2, E3 and E4, one
-  each). ``full_pend`` is registered and set while all 8 pending entries are taken.
+  each). ``full_pend`` is registered and set while all pending entries are taken.
 * Bounces. A lookup that still finds no room (its set has four pending ways, or the
   table or its share filled while it was in flight) is BOUNCED. The top puts it in
   its port's retry queue, which goes ahead of that port's new lookups.
 
 With the flags obeyed, a full bank is drained by its replays and not churned by
-bounces. A miss holds its pending entry for about 2T + 11 cycles, about 67 at the
-assumed round trip, so a bank's 8 entries free one every 8 or 9 cycles. A lookup to a
+bounces. A miss holds its pending entry for 2T + 11 cycles or more, about 67 at the
+assumed round trip, so a bank's 12 entries free one every 5 or 6 cycles. A lookup to a
 hot bank waits behind at most the retry entries and ingress registers of both ports,
-about 20 misses or 170 cycles, then for its own miss and its replay. That is about
-300 cycles, and the bound for ``test=hot_bank`` in doc/interface.rst leaves a factor
-of three over it.
+about 20 misses or 115 cycles, then for its own miss and its replay. That is about
+200 cycles, and the bound for ``test=hot_bank`` in doc/interface.rst leaves a factor
+of five over it.
 
 Top units
 =========
@@ -320,6 +320,76 @@ each leg to request arbitration or to a fill waiting behind another brings this 
 interface states 28 as the assumed round trip. At 1.0 GHz one 64-byte sector per
 cycle is 64 GB/s, the core's share of memory bandwidth.
 
+A bank's pending entry lives longer than the in-flight entry it feeds. Counted for an
+entry written at edge *e* (the lookup's E5) in a bank that was full:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Event
+   * - *e*
+     - entry written, miss queued
+   * - *e* + 1
+     - miss register loaded
+   * - *e* + 2
+     - ``miss_ready`` registered by the sequencer
+   * - *e* + 3
+     - miss taken, which is cycle *a* of the in-flight count
+   * - *a* + 2T + 6
+     - FILL2 granted
+   * - *a* + 2T + 8
+     - entry freed at FILL2's E3, ``full_pend`` falls
+   * - *a* + 2T + 9
+     - the scheduler's copy of ``full_pend`` falls
+   * - *a* + 2T + 14
+     - a new lookup granted at the next edge reaches E5 and takes the entry
+
+An entry is therefore held for 2T + 11 cycles and, while its bank is full, reused
+after 2T + 17. One sector per cycle is one miss every 8 cycles in each bank, so a bank
+needs (2T + 17) / 8 entries, 8.1 at T = 24 and 9.1 at T = 28. With 8 entries the
+table was the limit. In ``test=fill_stream`` (T = 24) an entry was held for 62.3
+cycles on average, 3.3 more than counted because misses wait for the sequencer's
+round robin and descriptor requests for the request port, and the tables held 7.05
+of 8 entries on average. That gave 905 sectors per 1,000 cycles.
+
+Lookups reach the banks unevenly, and a port whose oldest lookup waits on a full bank
+sends nothing to the others, so we take a third over the count at T = 28 and set
+``PENDING_DEPTH`` to 12. The four banks then hold 48 misses for the 32 in-flight
+entries, and misses wait in the banks' miss queues once the request port is busy in
+every cycle. The pending index on the bank ports is 4 bits, so ``PENDING_DEPTH`` can
+be set from 9 to 16 without a port change. We ran ``test=fill_stream`` on a copy of
+the testbench with the round trip changed and the depth set at build time:
+
+.. list-table:: Returned sectors per 1,000 cycles in test=fill_stream
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``PENDING_DEPTH``
+     - T = 24
+     - T = 28
+     - T = 30
+   * - 8
+     - 905.0
+     - 814.7
+     -
+   * - 10
+     - 999.3
+     - 984.0
+     - 933.7
+   * - 12
+     - 1,000.0
+     - 998.0
+     - 931.7
+   * - 16
+     - 1,000.0
+     - 997.7
+     - 941.3
+
+Above T = 28 every depth falls alike, because the 32 in-flight entries are the limit,
+as counted above.
+
 Swaps and generations
 ---------------------
 
@@ -342,7 +412,7 @@ register.
 
 A CANCEL frees the bank's pending entry and wakes its waiters, which replay, miss and
 fetch the new descriptor. Fills have the first priority, and lookups rank below the
-probe, so a probe waits at most for the two fills of each of its bank's 8 pending
+probe, so a probe waits at most for the two fills of each of its bank's 12 pending
 entries.
 
 Prefetch predictor
@@ -653,7 +723,7 @@ Size and Vt
      - Planned cells
      - Note
    * - ``itc_bank`` (each)
-     - 19,000
+     - 21,000
      - limits setting 46,000
    * - ``itc_top``
      - 40,000
@@ -661,8 +731,10 @@ Size and Vt
 
 The first plan gave 23,000 cells for a bank and 16,000 to 20,000 for the top. The
 first synthesis of the bank gave 14,972 cells at ``REPLAY_DEPTH`` 16 and 18,656 at
-24, the top of its range, so the depth is 24 and the bank is planned at 19,000
-(run R02 in the run records). The top's first synthesis gave about 40,000 cells with
+24, the top of its range, so the depth is 24 (run R02 in the run records). Raising
+``PENDING_DEPTH`` from 8 to 12 for the return rate (see Miss sequencer) brought the
+bank to 20,221 cells at synthesis and 20,950 placed (run R04), so the bank is
+planned at 21,000. The top's first synthesis gave about 40,000 cells with
 the banks as black boxes. Two things account for the difference. Every ASAP7 flop
 that can be scanned has only an inverted output, so each of the top's 11,500 flops
 comes with an inverter, and the miss sequencer alone is about 20,700 cells (its

@@ -1,59 +1,61 @@
 // Bank partition of the instance cache.
 module itc_bank #(
-  parameter int REPLAY_DEPTH = 24
+  parameter int REPLAY_DEPTH = 24,
+  parameter int PENDING_DEPTH = 12,
+  localparam int PEND_BITS = $clog2(PENDING_DEPTH)
 ) (
-  input  logic         rt_clk,
-  input  logic         rst_n,
+  input  logic                 rt_clk,
+  input  logic                 rst_n,
 
   // COMMAND
-  input  logic         cmd_valid,
-  input  logic [2:0]   cmd_op,
-  input  logic [23:0]  cmd_id,
-  input  logic [1:0]   cmd_kind,
-  input  logic [15:0]  cmd_ray_tag,
-  input  logic         cmd_port,
-  input  logic [2:0]   cmd_pend,
-  input  logic [7:0]   cmd_gen,
-  input  logic [447:0] fill_data,
-  input  logic         ack_valid,
-  input  logic         ack_delivered,
-  input  logic [4:0]   ack_entry,
+  input  logic                 cmd_valid,
+  input  logic [2:0]           cmd_op,
+  input  logic [23:0]          cmd_id,
+  input  logic [1:0]           cmd_kind,
+  input  logic [15:0]          cmd_ray_tag,
+  input  logic                 cmd_port,
+  input  logic [PEND_BITS-1:0] cmd_pend,
+  input  logic [7:0]           cmd_gen,
+  input  logic [447:0]         fill_data,
+  input  logic                 ack_valid,
+  input  logic                 ack_delivered,
+  input  logic [4:0]           ack_entry,
 
   // RESULT
-  output logic         res_valid,
-  output logic [1:0]   res_status,
-  output logic         res_port,
-  output logic [23:0]  res_id,
-  output logic [1:0]   res_kind,
-  output logic [15:0]  res_ray_tag,
-  output logic         res_replay,
-  output logic [4:0]   res_entry,
-  output logic [703:0] res_data,
+  output logic                 res_valid,
+  output logic [1:0]           res_status,
+  output logic                 res_port,
+  output logic [23:0]          res_id,
+  output logic [1:0]           res_kind,
+  output logic [15:0]          res_ray_tag,
+  output logic                 res_replay,
+  output logic [4:0]           res_entry,
+  output logic [703:0]         res_data,
 
   // MISS
-  output logic         miss_valid,
-  input  logic         miss_ready,
-  output logic [23:0]  miss_id,
-  output logic [2:0]   miss_pend,
-  output logic         miss_prefetch,
+  output logic                 miss_valid,
+  input  logic                 miss_ready,
+  output logic [23:0]          miss_id,
+  output logic [PEND_BITS-1:0] miss_pend,
+  output logic                 miss_prefetch,
 
   // FLAGS
-  output logic [1:0]   replay_valid,
-  output logic [1:0]   full_replay,
-  output logic         full_pend,
-  output logic         busy,
+  output logic [1:0]           replay_valid,
+  output logic [1:0]           full_replay,
+  output logic                 full_pend,
+  output logic                 busy,
 
   // TEST
   // test_mode has no use inside the bank, and scan_in is connected when the chains are stitched.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         test_mode,
-  input  logic [7:0]   scan_in,
+  input  logic                 test_mode,
+  input  logic [7:0]           scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic         scan_en,
-  output logic [7:0]   scan_out,
-  input  logic         bist_start,
-  output logic         bist_done,
-  output logic [9:0]   bist_fail
+  input  logic                 scan_en,
+  output logic [7:0]           scan_out,
+  input  logic                 bist_start,
+  output logic                 bist_done,
+  output logic [9:0]           bist_fail
 );
 
   localparam logic [2:0] OP_LOOKUP = 3'd0;
@@ -71,48 +73,48 @@ module itc_bank #(
   assign scan_out = '0;
 
   // SUBMODULE OUTPUTS
-  logic        issue_any;
-  logic [4:0]  issue_entry;
-  logic [23:0] issue_id;
-  logic [1:0]  issue_kind;
-  logic [15:0] issue_ray_tag;
-  logic        queue_room;
-  logic [4:0]  queue_slot;
-  logic        pend_match;
-  logic [2:0]  pend_match_index;
-  logic        pend_match_freed;
-  logic [1:0]  pend_victim;
-  logic        pend_victim_none;
-  logic        pend_open;
-  logic [2:0]  pend_open_index;
-  logic [1:0]  pend_fill_way;
-  logic [5:0]  plru_set;
-  logic [3:0]  plru_blocked_a;
-  logic [3:0]  plru_blocked_b;
-  logic [1:0]  plru_victim_a;
-  logic        plru_none_a;
-  logic [1:0]  plru_victim_b;
-  logic        plru_none_b;
-  logic [3:0]  way_hit;
-  logic        sweep_valid;
-  logic [5:0]  sweep_set;
+  logic                 issue_any;
+  logic [4:0]           issue_entry;
+  logic [23:0]          issue_id;
+  logic [1:0]           issue_kind;
+  logic [15:0]          issue_ray_tag;
+  logic                 queue_room;
+  logic [4:0]           queue_slot;
+  logic                 pend_match;
+  logic [PEND_BITS-1:0] pend_match_index;
+  logic                 pend_match_freed;
+  logic [1:0]           pend_victim;
+  logic                 pend_victim_none;
+  logic                 pend_open;
+  logic [PEND_BITS-1:0] pend_open_index;
+  logic [1:0]           pend_fill_way;
+  logic [5:0]           plru_set;
+  logic [3:0]           plru_blocked_a;
+  logic [3:0]           plru_blocked_b;
+  logic [1:0]           plru_victim_a;
+  logic                 plru_none_a;
+  logic [1:0]           plru_victim_b;
+  logic                 plru_none_b;
+  logic [3:0]           way_hit;
+  logic                 sweep_valid;
+  logic [5:0]           sweep_set;
 
   // E2 INPUT REGISTER
   // The operation is registered decoded, with the replay grant split by port, so that the
   // replay ID select in front of the tag address and the pending match comes from flops.
-  logic        e2_lookup;
-  logic [1:0]  e2_replay_port;
-  logic        e2_prefetch;
-  logic        e2_fill1;
-  logic        e2_fill2;
-  logic        e2_swap;
-  logic        e2_cancel;
-  logic [23:0] e2_id;
-  logic [1:0]  e2_kind;
-  logic [15:0] e2_ray_tag;
-  logic        e2_port;
-  logic [2:0]  e2_pend;
-  logic [7:0]  e2_gen;
+  logic                 e2_lookup;
+  logic [1:0]           e2_replay_port;
+  logic                 e2_prefetch;
+  logic                 e2_fill1;
+  logic                 e2_fill2;
+  logic                 e2_swap;
+  logic                 e2_cancel;
+  logic [23:0]          e2_id;
+  logic [1:0]           e2_kind;
+  logic [15:0]          e2_ray_tag;
+  logic                 e2_port;
+  logic [PEND_BITS-1:0] e2_pend;
+  logic [7:0]           e2_gen;
 
   always_ff @(posedge rt_clk) begin
     if (!rst_n) begin
@@ -254,25 +256,25 @@ module itc_bank #(
   end
 
   // E4 REGISTER
-  logic        e4_result;
-  logic [1:0]  e4_status;
-  logic        e4_hit;
-  logic        e4_port;
-  logic [23:0] e4_id;
-  logic [1:0]  e4_kind;
-  logic [15:0] e4_ray_tag;
-  logic        e4_replay;
-  logic [4:0]  e4_entry;
-  logic        e4_prefetch;
-  logic        e4_touch;
-  logic [1:0]  e4_way;
-  logic        e4_alloc;
-  logic [2:0]  e4_alloc_index;
-  logic        e4_queue_write;
-  logic        e4_queue_new;
-  logic [4:0]  e4_queue_slot;
-  logic [2:0]  e4_queue_pend;
-  logic        e4_queue_ready;
+  logic                 e4_result;
+  logic [1:0]           e4_status;
+  logic                 e4_hit;
+  logic                 e4_port;
+  logic [23:0]          e4_id;
+  logic [1:0]           e4_kind;
+  logic [15:0]          e4_ray_tag;
+  logic                 e4_replay;
+  logic [4:0]           e4_entry;
+  logic                 e4_prefetch;
+  logic                 e4_touch;
+  logic [1:0]           e4_way;
+  logic                 e4_alloc;
+  logic [PEND_BITS-1:0] e4_alloc_index;
+  logic                 e4_queue_write;
+  logic                 e4_queue_new;
+  logic [4:0]           e4_queue_slot;
+  logic [PEND_BITS-1:0] e4_queue_pend;
+  logic                 e4_queue_ready;
 
   always_ff @(posedge rt_clk) begin
     if (!rst_n) begin
@@ -403,7 +405,9 @@ module itc_bank #(
   );
 
   // PENDING TABLE
-  itc_bank_pending u_pending (
+  itc_bank_pending #(
+    .DEPTH (PENDING_DEPTH)
+  ) u_pending (
     .clk            (rt_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -461,7 +465,8 @@ module itc_bank #(
 
   // REPLAY QUEUE
   itc_bank_replay_queue #(
-    .DEPTH (REPLAY_DEPTH)
+    .DEPTH     (REPLAY_DEPTH),
+    .PEND_BITS (PEND_BITS)
   ) u_queue (
     .clk           (rt_clk),
     .rst_n         (rst_n),

@@ -1,73 +1,76 @@
 // Pending-fill table with its match, victim candidates and miss queue.
-module itc_bank_pending (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+module itc_bank_pending #(
+  parameter int DEPTH = 12,
+  localparam int INDEX_BITS = $clog2(DEPTH)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // PROBE IN E2 AND THE OPERATION AHEAD IN E3
-  input  logic        probe_valid,
-  input  logic [23:0] probe_id,
-  input  logic        ahead_valid,
-  input  logic [23:0] ahead_id,
+  input  logic                  probe_valid,
+  input  logic [23:0]           probe_id,
+  input  logic                  ahead_valid,
+  input  logic [23:0]           ahead_id,
 
   // PROBE IN E3
-  output logic        match,
-  output logic [2:0]  match_index,
-  output logic        match_freed,
-  output logic [1:0]  victim,
-  output logic        victim_none,
-  output logic        entry_open,
-  output logic [2:0]  entry_index,
+  output logic                  match,
+  output logic [INDEX_BITS-1:0] match_index,
+  output logic                  match_freed,
+  output logic [1:0]            victim,
+  output logic                  victim_none,
+  output logic                  entry_open,
+  output logic [INDEX_BITS-1:0] entry_index,
 
   // ALLOCATION FROM E4
-  input  logic        alloc_valid,
-  input  logic [2:0]  alloc_index,
-  input  logic [23:0] alloc_id,
-  input  logic [1:0]  alloc_way,
-  input  logic        alloc_prefetch,
+  input  logic                  alloc_valid,
+  input  logic [INDEX_BITS-1:0] alloc_index,
+  input  logic [23:0]           alloc_id,
+  input  logic [1:0]            alloc_way,
+  input  logic                  alloc_prefetch,
 
   // FILL AND CANCEL IN E2
-  input  logic        fill_valid,      // FILL1, FILL2 or CANCEL
-  input  logic        fill_named,      // FILL1 or FILL2, which carry the ID
-  input  logic        fill_free,       // FILL2 or CANCEL
-  input  logic [2:0]  fill_index,
-  input  logic [23:0] fill_id,
-  output logic [1:0]  fill_way,
+  input  logic                  fill_valid,   // FILL1, FILL2 or CANCEL
+  input  logic                  fill_named,   // FILL1 or FILL2, which carry the ID
+  input  logic                  fill_free,    // FILL2 or CANCEL
+  input  logic [INDEX_BITS-1:0] fill_index,
+  input  logic [23:0]           fill_id,
+  output logic [1:0]            fill_way,
 
   // PSEUDO-LRU
-  output logic [5:0]  plru_set,
-  output logic [3:0]  plru_blocked_a,
-  output logic [3:0]  plru_blocked_b,
-  input  logic [1:0]  plru_victim_a,
-  input  logic        plru_none_a,
-  input  logic [1:0]  plru_victim_b,
-  input  logic        plru_none_b,
+  output logic [5:0]            plru_set,
+  output logic [3:0]            plru_blocked_a,
+  output logic [3:0]            plru_blocked_b,
+  input  logic [1:0]            plru_victim_a,
+  input  logic                  plru_none_a,
+  input  logic [1:0]            plru_victim_b,
+  input  logic                  plru_none_b,
 
   // MISS PORT
-  output logic        miss_valid,
-  input  logic        miss_ready,
-  output logic [23:0] miss_id,
-  output logic [2:0]  miss_pend,
-  output logic        miss_prefetch,
-  output logic        full_pend
+  output logic                  miss_valid,
+  input  logic                  miss_ready,
+  output logic [23:0]           miss_id,
+  output logic [INDEX_BITS-1:0] miss_pend,
+  output logic                  miss_prefetch,
+  output logic                  full_pend
 );
 
   // TABLE
-  logic [7:0]       valid;
-  logic [7:0]       sent;
-  logic [23:0]      entry_id [8];
-  logic [1:0]       entry_way [8];
-  logic [7:0]       entry_prefetch;
-  logic [7:0]       alloc_onehot;
-  logic [7:0]       free_onehot;
-  logic [7:0]       send_onehot;
-  logic [7:0]       valid_next;
+  logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0] sent;
+  logic [23:0]      entry_id [DEPTH];
+  logic [1:0]       entry_way [DEPTH];
+  logic [DEPTH-1:0] entry_prefetch;
+  logic [DEPTH-1:0] alloc_onehot;
+  logic [DEPTH-1:0] free_onehot;
+  logic [DEPTH-1:0] send_onehot;
+  logic [DEPTH-1:0] valid_next;
 
-  assign alloc_onehot = alloc_valid ? 8'(1) << alloc_index : 8'd0;
-  assign free_onehot = (fill_valid & fill_free) ? 8'(1) << fill_index : 8'd0;
+  assign alloc_onehot = alloc_valid ? DEPTH'(1) << alloc_index : '0;
+  assign free_onehot = (fill_valid & fill_free) ? DEPTH'(1) << fill_index : '0;
   assign valid_next = (valid & ~free_onehot) | alloc_onehot;
 
-  for (genvar i = 0; i < 8; i++) begin : g_entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        entry_clk;
     logic [23:0] id_q;
     logic [1:0]  way_q;
@@ -112,18 +115,18 @@ module itc_bank_pending (
   // MATCH IN E2
   // An allocation in E4 is not in the table yet, so it is compared directly. The operation in
   // E3 has not decided yet, so only its ID and set are compared here and resolved in E3.
-  logic [7:0] table_hit;
-  logic       inflight_hit;
-  logic [2:0] table_index;
+  logic [DEPTH-1:0]      table_hit;
+  logic                  inflight_hit;
+  logic [INDEX_BITS-1:0] table_index;
   logic       same_id;
   logic       same_set;
 
   always_comb begin
     table_index = '0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < DEPTH; i++) begin
       table_hit[i] = valid[i] & (entry_id[i] == probe_id);
       if (table_hit[i]) begin
-        table_index = table_index | 3'(i);
+        table_index = table_index | INDEX_BITS'(i);
       end
     end
   end
@@ -140,7 +143,7 @@ module itc_bank_pending (
 
   always_comb begin
     blocked = '0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < DEPTH; i++) begin
       if (valid[i] & (entry_id[i][7:2] == probe_id[7:2])) begin
         blocked = blocked | (4'(1) << entry_way[i]);
       end
@@ -155,14 +158,14 @@ module itc_bank_pending (
   assign plru_blocked_b = blocked | (4'(1) << ahead_victim);
 
   // E3 REGISTER
-  logic       match_q;
-  logic [2:0] match_index_q;
-  logic       same_id_q;
-  logic       same_set_q;
-  logic [1:0] victim_a_q;
-  logic       none_a_q;
-  logic [1:0] victim_b_q;
-  logic       none_b_q;
+  logic                  match_q;
+  logic [INDEX_BITS-1:0] match_index_q;
+  logic                  same_id_q;
+  logic                  same_set_q;
+  logic [1:0]            victim_a_q;
+  logic                  none_a_q;
+  logic [1:0]            victim_b_q;
+  logic                  none_b_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -196,35 +199,38 @@ module itc_bank_pending (
   assign match_index = match_q ? match_index_q : alloc_index;
   assign match_freed = match_q & fill_valid & fill_free & (fill_index == match_index_q);
 
-  logic [7:0] open;
+  logic [DEPTH-1:0] open;
 
   assign open = ~valid & ~alloc_onehot;
   assign entry_open = |open;
 
   always_comb begin
     entry_index = '0;
-    for (int i = 7; i >= 0; i--) begin
+    for (int i = DEPTH - 1; i >= 0; i--) begin
       if (open[i]) begin
-        entry_index = 3'(i);
+        entry_index = INDEX_BITS'(i);
       end
     end
   end
 
   // MISS QUEUE
-  logic [2:0]      order [8];
-  logic [2:0]      head;
-  logic [2:0]      tail;
-  logic [3:0]      count;
-  logic            send;
-  logic [2:0]      send_index;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam logic [INDEX_BITS-1:0] LAST = INDEX_BITS'(DEPTH - 1);
 
-  assign send = (~miss_valid | miss_ready) & (count != 4'd0);
+  logic [INDEX_BITS-1:0] order [DEPTH];
+  logic [INDEX_BITS-1:0] head;
+  logic [INDEX_BITS-1:0] tail;
+  logic [COUNT_BITS-1:0] count;
+  logic                  send;
+  logic [INDEX_BITS-1:0] send_index;
+
+  assign send = (~miss_valid | miss_ready) & (count != '0);
   assign send_index = order[head];
-  assign send_onehot = send ? 8'(1) << send_index : 8'd0;
+  assign send_onehot = send ? DEPTH'(1) << send_index : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < DEPTH; i++) begin
         order[i] <= '0;
       end
       head <= '0;
@@ -233,12 +239,12 @@ module itc_bank_pending (
     end else begin
       if (alloc_valid) begin
         order[tail] <= alloc_index;
-        tail <= tail + 3'd1;
+        tail <= (tail == LAST) ? '0 : tail + 1'b1;
       end
       if (send) begin
-        head <= head + 3'd1;
+        head <= (head == LAST) ? '0 : head + 1'b1;
       end
-      count <= count + {3'd0, alloc_valid} - {3'd0, send};
+      count <= count + COUNT_BITS'(alloc_valid) - COUNT_BITS'(send);
     end
   end
 
@@ -252,7 +258,7 @@ module itc_bank_pending (
       full_pend <= 1'b0;
     end else begin
       if (~miss_valid | miss_ready) begin
-        miss_valid <= count != 4'd0;
+        miss_valid <= count != '0;
         miss_id <= entry_id[send_index];
         miss_pend <= send_index;
         miss_prefetch <= entry_prefetch[send_index];

@@ -1,46 +1,47 @@
 // Replay queue of lookups waiting on a pending fill, issued oldest first per port.
 module itc_bank_replay_queue #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 16,
+  parameter int PEND_BITS = 4
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // ISSUE IN E2
-  input  logic [1:0]  issue_valid,     // REPLAY grant for port 1 or port 0
-  output logic        issue_any,
-  output logic [4:0]  issue_entry,
-  output logic [23:0] issue_id,
-  output logic [1:0]  issue_kind,
-  output logic [15:0] issue_ray_tag,
+  input  logic [1:0]           issue_valid,   // REPLAY grant for port 1 or port 0
+  output logic                 issue_any,
+  output logic [4:0]           issue_entry,
+  output logic [23:0]          issue_id,
+  output logic [1:0]           issue_kind,
+  output logic [15:0]          issue_ray_tag,
 
   // ROOM FOR THE LOOKUP IN E3
-  input  logic        room_port,
-  output logic        room,
-  output logic [4:0]  room_slot,
+  input  logic                 room_port,
+  output logic                 room,
+  output logic [4:0]           room_slot,
 
   // WRITE FROM E4
-  input  logic        write_valid,
-  input  logic        write_new,       // 0: an issued entry is linked again in place
-  input  logic [4:0]  write_slot,
-  input  logic [2:0]  write_pend,
-  input  logic        write_ready,
-  input  logic        write_port,
-  input  logic [23:0] write_id,
-  input  logic [1:0]  write_kind,
-  input  logic [15:0] write_ray_tag,
+  input  logic                 write_valid,
+  input  logic                 write_new,     // 0: an issued entry is linked again in place
+  input  logic [4:0]           write_slot,
+  input  logic [PEND_BITS-1:0] write_pend,
+  input  logic                 write_ready,
+  input  logic                 write_port,
+  input  logic [23:0]          write_id,
+  input  logic [1:0]           write_kind,
+  input  logic [15:0]          write_ray_tag,
 
   // PENDING ENTRY FREED IN E2
-  input  logic        wake_valid,
-  input  logic [2:0]  wake_pend,
+  input  logic                 wake_valid,
+  input  logic [PEND_BITS-1:0] wake_pend,
 
   // DISPOSITION OF AN ISSUED ENTRY
-  input  logic        ack_valid,
-  input  logic        ack_delivered,
-  input  logic [4:0]  ack_entry,
+  input  logic                 ack_valid,
+  input  logic                 ack_delivered,
+  input  logic [4:0]           ack_entry,
 
-  output logic [1:0]  replay_valid,
-  output logic [1:0]  full_replay
+  output logic [1:0]           replay_valid,
+  output logic [1:0]           full_replay
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
@@ -97,19 +98,19 @@ module itc_bank_replay_queue #(
   assign ack_return = ack_valid_q & ~ack_delivered_q;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic             valid_q;
-    logic [1:0]       state_q;
-    logic [2:0]       pend_q;
-    logic [DEPTH-1:0] elder_q;
-    logic             valid_d;
-    logic [1:0]       state_d;
-    logic [2:0]       pend_d;
-    logic             acked;
-    logic             entry_clk;
-    logic             port_q;
-    logic [23:0]      id_q;
-    logic [1:0]       kind_q;
-    logic [15:0]      ray_tag_q;
+    logic                 valid_q;
+    logic [1:0]           state_q;
+    logic [PEND_BITS-1:0] pend_q;
+    logic [DEPTH-1:0]     elder_q;
+    logic                 valid_d;
+    logic [1:0]           state_d;
+    logic [PEND_BITS-1:0] pend_d;
+    logic                 acked;
+    logic                 entry_clk;
+    logic                 port_q;
+    logic [23:0]          id_q;
+    logic [1:0]           kind_q;
+    logic [15:0]          ray_tag_q;
 
     assign slot_onehot[i] = write_valid & (write_slot == 5'(i));
     assign new_onehot[i] = slot_onehot[i] & write_new;

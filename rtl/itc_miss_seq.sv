@@ -1,5 +1,7 @@
 // Miss sequencer: fetches descriptor and root sectors from L2 and turns them into bank fills.
-module itc_miss_seq (
+module itc_miss_seq #(
+  parameter int PEND_BITS = 4
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
@@ -7,7 +9,7 @@ module itc_miss_seq (
   input  logic [3:0]            miss_valid,
   output logic [3:0]            miss_ready,
   input  logic [3:0][23:0]      miss_id,
-  input  logic [3:0][2:0]       miss_pend,
+  input  logic [3:0][PEND_BITS-1:0] miss_pend,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]            miss_prefetch,  // fetched exactly like a demand miss
   input  logic [39:0]           desc_base,      // [5:0] ignored, the base is sector aligned
@@ -18,7 +20,7 @@ module itc_miss_seq (
   output logic [2:0]            fill_op,
   output logic [1:0]            fill_bank,
   output logic [23:0]           fill_id,
-  output logic [2:0]            fill_pend,
+  output logic [PEND_BITS-1:0]  fill_pend,
   output logic [7:0]            fill_gen,
   input  logic                  fill_grant,
   output logic [447:0]          fill_data,
@@ -42,13 +44,13 @@ module itc_miss_seq (
 
   // MISS INTAKE
   // miss_ready is one-hot from a flop, so it also selects the incoming miss.
-  logic [3:0]     take;
-  logic           intake;
-  logic [1:0]     intake_bank;
-  logic [23:0]    intake_id;
-  logic [2:0]     intake_pend;
-  logic [4:0]     alloc_index;
-  logic           room;
+  logic [3:0]           take;
+  logic                 intake;
+  logic [1:0]           intake_bank;
+  logic [23:0]          intake_id;
+  logic [PEND_BITS-1:0] intake_pend;
+  logic [4:0]           alloc_index;
+  logic                 room;
 
   assign take = miss_valid & miss_ready;
   assign intake = |take;
@@ -59,7 +61,7 @@ module itc_miss_seq (
     intake_pend = '0;
     for (int bank = 0; bank < 4; bank++) begin
       intake_id = intake_id | ({24{miss_ready[bank]}} & miss_id[bank]);
-      intake_pend = intake_pend | ({3{miss_ready[bank]}} & miss_pend[bank]);
+      intake_pend = intake_pend | ({PEND_BITS{miss_ready[bank]}} & miss_pend[bank]);
     end
   end
 
@@ -146,16 +148,16 @@ module itc_miss_seq (
   // FILL HEAD
   // The fill outputs are registered from the sector that will be at the head
   // after this edge. A sector arriving in an empty buffer goes straight there.
-  logic [3:0]     remaining;
-  logic           next_present;
-  logic [4:0]     next_index;
-  logic [4:0]     head_index;
-  logic [23:0]    look_id;
-  logic [2:0]     look_pend;
-  logic [7:0]     look_gen;
-  logic           look_root;
-  logic           look_dropped;
-  logic [2:0]     look_op;
+  logic [3:0]           remaining;
+  logic                 next_present;
+  logic [4:0]           next_index;
+  logic [4:0]           head_index;
+  logic [23:0]          look_id;
+  logic [PEND_BITS-1:0] look_pend;
+  logic [7:0]           look_gen;
+  logic                 look_root;
+  logic                 look_dropped;
+  logic [2:0]           look_op;
 
   assign pop = fill_valid & fill_grant;
   assign remaining = buffer_count - 4'(pop);
@@ -196,7 +198,9 @@ module itc_miss_seq (
   logic [33:0]    root_addr;
   logic           table_busy;
 
-  itc_miss_table u_table (
+  itc_miss_table #(
+    .PEND_BITS (PEND_BITS)
+  ) u_table (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),

@@ -1,34 +1,36 @@
 // In-flight miss table of the sequencer, indexed by the L2 request ID.
-module itc_miss_table (
-  input  logic           clk,
-  input  logic           rst_n,
-  input  logic           scan_en,
-  input  logic           alloc,
-  input  logic [23:0]    alloc_id,
-  input  logic [2:0]     alloc_pend,
-  output logic [4:0]     alloc_index,    // lowest free entry
-  output logic           room,           // a free entry is left after this edge's allocation
-  input  logic           fill1,          // fill 1 leaves the return buffer
-  input  logic [4:0]     fill1_index,
-  input  logic [34:0]    fill1_root_ptr, // root_ptr[39:5] of the record
-  input  logic [7:0]     fill1_gen,
-  input  logic           finish,         // fill 2 or cancel leaves the return buffer
-  input  logic [4:0]     finish_index,
-  input  logic           swap_valid,
-  input  logic [23:0]    swap_id,
-  input  logic [4:0]     root_index,
-  output logic [33:0]    root_addr,
-  input  logic [4:0]     ret_index,
-  output logic           ret_root,
-  output logic           ret_half,
-  input  logic [4:0]     look_index,
-  output logic [23:0]    look_id,
-  output logic [2:0]     look_pend,
-  output logic [7:0]     look_gen,
-  output logic           look_root,
-  output logic           look_dropped,   // includes a swap in this cycle
-  output logic           busy,
-  output logic [5:0]     ev_drops
+module itc_miss_table #(
+  parameter int PEND_BITS = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 alloc,
+  input  logic [23:0]          alloc_id,
+  input  logic [PEND_BITS-1:0] alloc_pend,
+  output logic [4:0]           alloc_index,      // lowest free entry
+  output logic                 room,             // a free entry is left after this edge's allocation
+  input  logic                 fill1,            // fill 1 leaves the return buffer
+  input  logic [4:0]           fill1_index,
+  input  logic [34:0]          fill1_root_ptr,   // root_ptr[39:5] of the record
+  input  logic [7:0]           fill1_gen,
+  input  logic                 finish,           // fill 2 or cancel leaves the return buffer
+  input  logic [4:0]           finish_index,
+  input  logic                 swap_valid,
+  input  logic [23:0]          swap_id,
+  input  logic [4:0]           root_index,
+  output logic [33:0]          root_addr,
+  input  logic [4:0]           ret_index,
+  output logic                 ret_root,
+  output logic                 ret_half,
+  input  logic [4:0]           look_index,
+  output logic [23:0]          look_id,
+  output logic [PEND_BITS-1:0] look_pend,
+  output logic [7:0]           look_gen,
+  output logic                 look_root,
+  output logic                 look_dropped,     // includes a swap in this cycle
+  output logic                 busy,
+  output logic [5:0]           ev_drops
 );
 
   // ENTRY STATE
@@ -41,11 +43,11 @@ module itc_miss_table (
   logic [31:0]    swap_hit;
   logic [31:0]    marked;
 
-  logic [23:0]    id [32];
-  logic [2:0]     pend [32];
-  logic [33:0]    root_line [32];
-  logic           root_half [32];
-  logic [7:0]     gen [32];
+  logic [23:0]          id [32];
+  logic [PEND_BITS-1:0] pend [32];
+  logic [33:0]          root_line [32];
+  logic                 root_half [32];
+  logic [7:0]           gen [32];
 
   // FREE ENTRY SEARCH
   logic [31:0]    free;
@@ -88,13 +90,13 @@ module itc_miss_table (
   // The ID and pending index are written at allocation, the root pointer and
   // generation when fill 1 leaves, each group behind its own clock gate.
   for (genvar entry = 0; entry < 32; entry++) begin : g_entry
-    logic           miss_clk;
-    logic           record_clk;
-    logic [23:0]    entry_id;
-    logic [2:0]     entry_pend;
-    logic [33:0]    entry_line;
-    logic           entry_half;
-    logic [7:0]     entry_gen;
+    logic                 miss_clk;
+    logic                 record_clk;
+    logic [23:0]          entry_id;
+    logic [PEND_BITS-1:0] entry_pend;
+    logic [33:0]          entry_line;
+    logic                 entry_half;
+    logic [7:0]           entry_gen;
 
     itc_clock_gate u_miss_gate (
       .clk         (clk),

@@ -61,6 +61,7 @@ module itc_top (
 );
 
   localparam int RETRY_DEPTH = 8;
+  localparam int PEND_BITS = 4;   // pending index for the banks' 12 entries
 
   // RESET
   // Every bank and the top leave reset on the same edge. The second-stage flops are kept as
@@ -109,7 +110,7 @@ module itc_top (
   logic [3:0][1:0]       cmd_kind;
   logic [3:0][15:0]      cmd_ray_tag;
   logic [3:0]            cmd_port;
-  logic [3:0][2:0]       cmd_pend;
+  logic [3:0][PEND_BITS-1:0] cmd_pend;
   logic [3:0][7:0]       cmd_gen;
   logic [447:0]          fill_data;
   logic [3:0]            ack_valid;
@@ -129,7 +130,7 @@ module itc_top (
   logic [3:0]            miss_valid;
   logic [3:0]            miss_ready;
   logic [3:0][23:0]      miss_id;
-  logic [3:0][2:0]       miss_pend;
+  logic [3:0][PEND_BITS-1:0] miss_pend;
   logic [3:0]            miss_prefetch;
   logic [3:0][1:0]       replay_valid;
   logic [3:0][1:0]       full_replay;
@@ -315,7 +316,7 @@ module itc_top (
   logic [2:0]            fill_op;
   logic [1:0]            fill_bank;
   logic [23:0]           fill_id;
-  logic [2:0]            fill_pend;
+  logic [PEND_BITS-1:0]  fill_pend;
   logic [7:0]            fill_gen;
   logic                  fill_grant;
   logic                  fill_data_load;
@@ -325,7 +326,9 @@ module itc_top (
   logic [1:0][3:0]       expect_bank;
   logic                  sched_idle;
 
-  itc_top_sched u_sched (
+  itc_top_sched #(
+    .PEND_BITS (PEND_BITS)
+  ) u_sched (
     .clk            (rt_clk),
     .rst_n          (rst_n),
     .enable         (schedule),
@@ -432,7 +435,9 @@ module itc_top (
   logic                  seq_ev_sector;
   logic [5:0]            seq_ev_drops;
 
-  itc_miss_seq u_miss_seq (
+  itc_miss_seq #(
+    .PEND_BITS (PEND_BITS)
+  ) u_miss_seq (
     .clk           (rt_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),

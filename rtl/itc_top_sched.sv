@@ -1,5 +1,7 @@
 // Scheduler and request crossbar from E0 to the bank command registers at E1.
-module itc_top_sched (
+module itc_top_sched #(
+  parameter int PEND_BITS = 4
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  enable,
@@ -15,7 +17,7 @@ module itc_top_sched (
   input  logic [2:0]            fill_op,
   input  logic [1:0]            fill_bank,
   input  logic [23:0]           fill_id,
-  input  logic [2:0]            fill_pend,
+  input  logic [PEND_BITS-1:0]  fill_pend,
   input  logic [7:0]            fill_gen,
   output logic                  fill_grant,
   output logic                  fill_data_load,
@@ -48,7 +50,7 @@ module itc_top_sched (
   output logic [3:0][1:0]       cmd_kind,
   output logic [3:0][15:0]      cmd_ray_tag,
   output logic [3:0]            cmd_port,
-  output logic [3:0][2:0]       cmd_pend,
+  output logic [3:0][PEND_BITS-1:0] cmd_pend,
   output logic [3:0][7:0]       cmd_gen,
 
   // result expected at E5, per port
@@ -289,7 +291,7 @@ module itc_top_sched (
       cmd_kind[bank] <= next_kind;
       cmd_ray_tag[bank] <= next_ray_tag;
       cmd_port[bank] <= port_take[1][bank];
-      cmd_pend[bank] <= {3{fill_take[bank]}} & fill_pend;
+      cmd_pend[bank] <= {PEND_BITS{fill_take[bank]}} & fill_pend;
       cmd_gen[bank] <= ({8{fill_take[bank]}} & fill_gen) | ({8{probe_take[bank]}} & probe_gen);
     end
   end
