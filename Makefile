@@ -158,16 +158,48 @@ ci-bank: $(B)/3_1_global.odb
 MODELS := $(wildcard model/*.m)
 MODEL_DIR ?= build/model_run
 
+# A model passes only when its checker exits cleanly within the time-out and
+# reports no error. A missing tool or a killed checker fails the target.
 model:
 	@test -n "$(MODELS)" || { echo "no models in model/"; exit 1; }
+	@command -v rumur > /dev/null || { echo "rumur not found"; exit 1; }
 	@mkdir -p $(MODEL_DIR)
 	@for source in $(MODELS); do \
 	  name=$$(basename $$source .m); \
+	  echo "model: $$name"; \
 	  rumur --threads $(NUM_THREADS) --output $(MODEL_DIR)/$$name.c $$source || exit 1; \
 	  cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread || exit 1; \
 	  timeout 300 $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1; status=$$?; \
-	  tail -5 $(MODEL_DIR)/$$name.log; \
+	  grep -A2 "^Status:" $(MODEL_DIR)/$$name.log | tr -s '\t\n' ' '; echo; \
+	  grep "states, .* rules fired" $(MODEL_DIR)/$$name.log; \
 	  test $$status -eq 0 || { echo "$$name failed ($$status)"; exit 1; }; \
+	  grep -q "No error found" $(MODEL_DIR)/$$name.log || { echo "$$name gave no result"; exit 1; }; \
+	done
+
+# Each case patches a copy of one model with a known fault. The copy must stop
+# with the error named on the case's first line, not with a crash or time-out.
+MODEL_CASES := tests/cases/itc_bank_pipeline_no_free_forward.patch tests/cases/itc_messages_no_swap_mark.patch
+
+.PHONY: model_bad
+
+model_bad:
+	@command -v rumur > /dev/null || { echo "rumur not found"; exit 1; }
+	@mkdir -p $(MODEL_DIR)/bad
+	@for case in $(MODEL_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  source=$$(sed -n 's/^--- \([^ \t]*\).*/\1/p' $$case | head -1); \
+	  expect=$$(sed -n 's/^expect: //p' $$case); \
+	  test -f "$$source" -a -n "$$expect" || { echo "$$case names no model or no expected error"; exit 1; }; \
+	  patch -s -o - $$source $$case > $(MODEL_DIR)/bad/$$name.m || exit 1; \
+	  rumur --threads $(NUM_THREADS) --output $(MODEL_DIR)/bad/$$name.c $(MODEL_DIR)/bad/$$name.m || exit 1; \
+	  cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/bad/$$name $(MODEL_DIR)/bad/$$name.c -lpthread || exit 1; \
+	  timeout 300 $(MODEL_DIR)/bad/$$name > $(MODEL_DIR)/bad/$$name.log 2>&1; status=$$?; \
+	  if test $$status -eq 1 && grep -q "error(s) found" $(MODEL_DIR)/bad/$$name.log \
+	     && grep -q -e "$$expect" $(MODEL_DIR)/bad/$$name.log; then \
+	    echo "$$name fails as it must: $$(grep -m1 -e "$$expect" $(MODEL_DIR)/bad/$$name.log | tr -s '\t' ' ')"; \
+	  else \
+	    echo "$$name did not fail with \"$$expect\" ($$status)"; exit 1; \
+	  fi; \
 	done
 
 # TOP FLOORPLAN CHECK
@@ -193,6 +225,20 @@ reset_sim:
 	  echo "the reset check passed an unknown valid"; exit 1; \
 	else \
 	  echo "the reset check fails on tests/cases/reset_x_bad.args, as it must"; \
+	fi
+
+# BENCH TARGETS
+# Hit latency and BIST cycles from the logs of a sign-off bench run, then a
+# log with a slow BIST and no timed hit, which must fail.
+BENCH_LOGS ?= build/signoff/ci_top_function/bench
+.PHONY: bench_targets
+
+bench_targets:
+	$(PYTHON_EXE) scripts/bench_targets.py $(BENCH_LOGS)
+	@if $(PYTHON_EXE) scripts/bench_targets.py tests/cases/bench_targets_bad > /dev/null; then \
+	  echo "the bench target check passed a bad log"; exit 1; \
+	else \
+	  echo "the bench target check fails on tests/cases/bench_targets_bad, as it must"; \
 	fi
 
 clean:

@@ -5,10 +5,11 @@ Design review
 Before design work the architecture plan was checked against the requirements by
 working concrete cases through it and recomputing its budgets. Each fault found is
 listed once below with its failing case, its severity, the fix now in the
-specification (doc/plan.rst and doc/interface.rst) and the test or run that covers
-it. Rows R-1 to R-3 come from a second reading of the plan. All findings were fixed.
-The results of the covering runs are kept in runs/ and in the model record
-(doc/models.rst).
+specification (the design specification and the interface specification) and the
+test or run that covers it. Rows R-1 to R-6 come from a second reading of the plan. Every finding was fixed,
+except R-6, which the design already handled.
+The results of the covering runs are kept in the run records and in the note
+Protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +105,7 @@ The results of the covering runs are kept in runs/ and in the model record
      - medium
      - The top is counted again at the floorplan, repeaters included, and the plan is
        corrected. Nothing is padded or cut.
-     - cell counts in runs/
+     - cell counts in the run records
    * - R-1
      - One port's response register is taken once every 12 cycles with 24 waiters.
        Bounced replays then overflow the 8-entry retry queue or block it.
@@ -127,3 +128,29 @@ The results of the covering runs are kept in runs/ and in the model record
      - Per-port shares of each replay queue, leaving a quarter for the other port,
        and a full flag per port.
      - ``test=port_hold``
+   * - R-4
+     - The L2 partner leaves its reset a few cycles after the cache and misses some
+       of the eight initial credit pulses, so it runs short of credits until the
+       next reset, or with none at all.
+     - medium
+     - The pulses already follow the 64-cycle sweep, in cycles 70 to 77. The
+       interface now requires the partner to count from cycle 70, which allows it
+       66 cycles for its own release.
+     - ``test=resets`` with the L2 model released late
+   * - R-5
+     - A pending entry lives for both L2 round trips plus the cache's own cycles, so
+       8 entries per bank gave 905 sectors per 1,000 cycles at a 24-cycle round
+       trip.
+     - high
+     - 12 pending entries per bank, from the entry's counted lifetime. The 32
+       in-flight entries match the 5-bit ``l2_req_id``, so the full rate is stated
+       for a round trip of up to 28 cycles, and a longer one is slower.
+     - ``test=fill_stream`` (1,000 at 24 cycles)
+   * - R-6
+     - A one-cycle ``rt_rst_n`` pulse while a performed AHB write still holds its
+       request could let the rt side perform it again after the release.
+     - high
+     - None needed. After a reset the rt side raises ``rt_up`` only once the
+       request has been seen low for 16 cycles, and the AHB side ends the access
+       when ``rt_up`` falls, so the held request is never performed again.
+     - ``test=resets`` with a one-cycle reset during a BIST control write

@@ -8,8 +8,8 @@ lookup ports read it, a swap port retires entries whose instance has changed,
 misses are fetched from L2 over a credited return path, and an AHB-Lite port holds
 the control registers and counters. This note defines what is seen at the ports of
 ``itc_top`` and of the bank partition ``itc_bank``, and the outcome wherever two
-requests meet on one instance, entry or resource. The specification (doc/plan.rst)
-explains how the design gets there.
+requests meet on one instance, entry or resource. The specification explains how the
+design gets there.
 
 Conventions
 ===========
@@ -404,7 +404,11 @@ The L2 partner answers every request exactly once, with ``l2_ret_id`` equal to t
 request's ID and the sector as it is in memory at some time after the request was
 accepted. Returns can come in any order, at most one per cycle, and there is no
 ready. The partner may send a return only while it holds a credit, and each return
-spends one credit. It holds no credit after reset.
+spends one credit. It holds no credit after reset, and it must be out of reset and
+counting pulses on ``l2_ret_credit`` by cycle 70 after ``rt_rst_n`` rises (see
+Resets), because the first eight pulses are not repeated. The cache releases its
+own reset through a synchronizer and two register stages and then sweeps for 64
+cycles, so a partner whose own release takes up to 66 cycles loses no credit.
 
 Each pulse on ``l2_ret_credit`` gives one credit. The cache gives eight pulses after
 reset (see Resets) and then one pulse for every sector that leaves its return buffer.

@@ -13,7 +13,7 @@ design has 42 SRAMs and about 108,000 cells in ASAP7, and ``rt_clk`` runs at
 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
 What is seen at the ports, the formats, the register map, the reset outcomes and
-the ordering rules are in doc/interface.rst. This document covers how the design
+the ordering rules are in the interface specification. This document covers how the design
 meets them, with its sizes, floorplan, clocking and budgets.
 
 Organization
@@ -131,6 +131,11 @@ The top decides all admission in the cycle from E0 to E1, so a bank never stalls
 * From a swap's acceptance until its probe is granted, a lookup of the swapped
   instance is not granted.
 
+The scheduler registers each bank's ``busy``, ``replay_valid`` and full flags before
+it uses them, because they come from up to 330 um away. It therefore acts on a flag
+one edge after the bank has set it. A REPLAY granted on a ``replay_valid`` that has
+since fallen finds no ready entry and is a bubble.
+
 Bank pipeline
 =============
 
@@ -178,7 +183,8 @@ Pending table
 
 ``PENDING_DEPTH`` pending entries (12) hold the misses of a bank, each with its
 instance ID and victim way. The size is derived under Miss sequencer. On a miss the bank takes the lowest free entry and a victim (tree pseudo-LRU over
-the ways without a pending fill, encoded as in doc/interface.rst), queues the lookup
+the ways without a pending fill, encoded as in the interface specification, Bank
+ports), queues the lookup
 linked to the entry and sends a miss to the sequencer. A lookup that matches a pending
 entry joins the queue without a new miss. A bank sends its misses in allocation order
 from a small queue, one per pending entry.
@@ -197,19 +203,21 @@ E5:
   never left waiting on a free entry.
 
 A lookup one slot behind a CANCEL sees the entry free and allocates anew. A lookup one
-slot behind a FILL2 reads the valid tag and hits.
+slot behind a FILL2 reads the valid tag and hits. A prefetch's allocation is forwarded
+like a lookup's, so a lookup one slot behind a prefetch of its instance joins the
+prefetch's entry.
 
 Replay queue
 ------------
 
-The replay queue holds ``REPLAY_DEPTH`` entries (16, range 8 to 24). An entry waits
+The replay queue holds ``REPLAY_DEPTH`` entries (24, range 8 to 24). An entry waits
 on its pending entry, is made ready by the FILL2 or CANCEL of that entry, and is
 issued by a REPLAY command that names its port. The bank keeps one age order and
 offers, per port, its oldest ready entry, so a held port never blocks the other
 port's replays.
 
-* Shares. Each port may hold at most ``REPLAY_DEPTH - REPLAY_DEPTH/4`` entries (12 of
-  16), so a quarter of the queue is always left for the other port.
+* Shares. Each port may hold at most ``REPLAY_DEPTH - REPLAY_DEPTH/4`` entries (18 of
+  24), so a quarter of the queue is always left for the other port.
 * Entries held until the top's ack. An issued entry stays allocated. The top acks
   every replay hit one cycle after its result, as delivered (the entry is freed) or
   bounced (the entry is made ready again in place, keeping its age). A replay that
@@ -219,7 +227,9 @@ port's replays.
 * Full flags. ``full_replay[p]`` is registered and rises 4 entries before the port's
   share or the whole queue is used. The margin covers the lookups already between the
   top's E1 register and E4 when the top first sees the flag (E1, E2, E3 and E4, one
-  each). ``full_pend`` is registered and set while all pending entries are taken.
+  each). The scheduler registers the flag once more, so a fifth lookup can be
+  granted after it rises. That lookup is BOUNCED if it finds no room, which costs a
+  retry and loses nothing. ``full_pend`` is registered and set while all pending entries are taken.
 * Bounces. A lookup that still finds no room (its set has four pending ways, or the
   table or its share filled while it was in flight) is BOUNCED. The top puts it in
   its port's retry queue, which goes ahead of that port's new lookups.
@@ -229,7 +239,8 @@ bounces. A miss holds its pending entry for 2T + 11 cycles or more, about 67 at 
 assumed round trip, so a bank's 12 entries free one every 5 or 6 cycles. A lookup to a
 hot bank waits behind at most the retry entries and ingress registers of both ports,
 about 20 misses or 115 cycles, then for its own miss and its replay. That is about
-200 cycles, and the bound for ``test=hot_bank`` in doc/interface.rst leaves a factor
+200 cycles, and the bound for ``test=hot_bank`` in the interface specification
+(Testbench figures) leaves a factor
 of five over it.
 
 Top units
@@ -433,7 +444,8 @@ macro leaves a read of the row being written on the same edge undefined, so:
 Prefetches wait in a 4-entry queue shared by the ports, at the lowest bank priority,
 and are dropped and counted when it is full. A prefetch probe that misses allocates a
 pending entry and a victim like a lookup, and queues nothing. The hash and the
-distance rules are in doc/interface.rst.
+distance rules are in the interface specification, Predictor on one counter or one
+row.
 
 Register port
 =============
@@ -564,7 +576,7 @@ sweeps follow, with the ready outputs low, and then the credit pulses.
 
 ``hresetn`` resets only the AHB front end, so traffic continues through a fabric
 reset. The L2 partner shares ``rt_rst_n``. The outcome of each reset alone at each
-port is in doc/interface.rst.
+port is in the interface specification, Resets.
 
 Floorplan
 =========
@@ -751,24 +763,27 @@ Protocol models
 
 Two Murphi models check the protocol at the smallest size at which requests collide:
 
-* the messages between bank, miss sequencer and L2 (lookup, miss, fill, cancel, swap,
-  replay, credits), in which a message that a state does not expect is an error;
-* the bank pipeline, cycle by cycle, with the pending table and its forwarding, the
-  replay queue, the full flags, tag writes and bounces.
+* the messages between bank, miss sequencer and L2 (lookup, miss, fill 1 and fill 2,
+  cancel, swap, replay, bounce, credits), in which a message that a state does not
+  expect is an error;
+* the bank pipeline, cycle by cycle, with the tag words, the pending table and its
+  forwarding, the replay queue with its per-port shares, the full flags, bounces and
+  the top's priorities, prefetch included.
 
-Both check ownership, data, order, forward progress and deadlock. ``make model`` runs
-them outside CI, and their results, what they leave out and the choices they forced
-are in the model record (doc/models.rst).
+Both check data, order, forward progress and deadlock. ``make model`` runs them
+outside CI and ``make model_bad`` runs a broken copy of each, which must fail. Their
+sizes, results, what they leave out and the choices they forced are in the note
+Protocol models.
 
 Verification
 ============
 
 A reference model and a self-checking top-level testbench are written from this
-specification and doc/interface.rst. The testbench runs are ``test=workload``,
+specification and the interface specification. The testbench runs are ``test=workload``,
 ``test=fill_stream``, ``test=replay``, ``test=hot_bank``, ``test=rsp_stalls``,
 ``test=port_hold``, ``test=swaps``, ``test=predictor``, ``test=resets``, ``test=ahb``
-and ``test=bist``. Their figures are in doc/interface.rst, and doc/design_review.rst
-maps each review finding to its run. Our own scripts add a scan shift simulation
+and ``test=bist``. Their figures are in the interface specification, Testbench
+figures, and the design review maps each review finding to its run. Our own scripts add a scan shift simulation
 through every chain, a four-state reset simulation in which no control output is
 unknown after reset, flat timing across both levels, and a check of the placed design
 against the floorplan and scan targets.
