@@ -104,7 +104,14 @@ $(SUMS)/global: $(B)/2_pdn.odb FORCE
 $(B)/3_1_global.odb: $(SUMS)/global
 	$(call run,3_1_global,PLACE_STEP=global MODE=func $(OPENROAD) flow/place.tcl)
 
-$(SUMS)/place: $(B)/3_1_global.odb FORCE
+$(SUMS)/scan: $(B)/3_1_global.odb FORCE
+	$(call checksum,$< flow/scan.tcl $(COMMON) $(SDC_DIR)/$(LEVEL)_func.sdc $(BLOCK_VIEWS),LEVEL,openroad -version;)
+
+$(B)/3_2_scan.odb: $(SUMS)/scan
+	$(call run,3_2_scan,MODE=func $(OPENROAD) flow/scan.tcl)
+	@grep FLW-0014 $(B)/3_2_scan.log
+
+$(SUMS)/place: $(B)/3_2_scan.odb FORCE
 	$(call checksum,$< flow/place.tcl $(wildcard flow/$(LEVEL)/place.tcl) $(COMMON) $(SDC_DIR)/$(LEVEL)_func.sdc $(BLOCK_VIEWS),LEVEL TIMING_REPAIR,openroad -version;)
 
 $(B)/3_place.odb: $(SUMS)/place

@@ -29,7 +29,7 @@ switch $step {
   }
 
   detail {
-    read_db $out/3_1_global.odb
+    read_db $out/3_2_scan.odb
     read_libraries slow
     set_parasitics
     set_dont_use $dont_use
@@ -39,8 +39,12 @@ switch $step {
     # leave them unbuffered for bist mode.
     repair_design -verbose
     read_constraints $mode
+    # Sizing in timing repair can leave a long net's new driver over its slew
+    # limit, so the electrical repair and the timing repair run once more.
     if {$::env(TIMING_REPAIR)} {
       estimate_parasitics -placement
+      repair_timing -setup -verbose
+      repair_design -verbose
       repair_timing -setup -verbose
     }
     detailed_placement

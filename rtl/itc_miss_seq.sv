@@ -114,12 +114,21 @@ module itc_miss_seq #(
 
   // SECTOR SELECT
   // A root sector keeps only the half named by root_ptr[5], in bits [255:0].
+  // The half is looked up with the port's ID and registered with the sector,
+  // because the select fans out to 256 multiplexers. An entry's root and half
+  // bits are written before its request leaves, so they are the same in the
+  // return cycle and the one after.
   logic           ret_root;
   logic           ret_half;
+  logic           ret_upper;
   logic [447:0]   push_data;
 
+  always_ff @(posedge clk) begin
+    ret_upper <= ret_root & ret_half;
+  end
+
   assign push_data[447:256] = ret_data[447:256];
-  assign push_data[255:0] = (ret_root & ret_half) ? ret_data[511:256] : ret_data[255:0];
+  assign push_data[255:0] = ret_upper ? ret_data[511:256] : ret_data[255:0];
 
   // RETURN BUFFER
   logic           pop;
@@ -219,7 +228,7 @@ module itc_miss_seq #(
     .swap_id        (swap_id),
     .root_index     (root_head),
     .root_addr      (root_addr),
-    .ret_index      (ret_id),
+    .ret_index      (l2_ret_id),
     .ret_root       (ret_root),
     .ret_half       (ret_half),
     .look_index     (next_index),
@@ -243,6 +252,12 @@ module itc_miss_seq #(
   logic           root_waiting;
   logic           desc_waiting;
   logic           req_load;
+  logic           skid_valid;
+  logic [39:0]    skid_addr;
+  logic [4:0]     skid_id;
+  logic           new_valid;
+  logic [39:0]    new_addr;
+  logic [4:0]     new_id;
   logic           pick_root_queue;
   logic           pick_root_new;
   logic           pick_desc_queue;
@@ -254,7 +269,7 @@ module itc_miss_seq #(
 
   assign root_waiting = root_count != '0;
   assign desc_waiting = desc_count != '0;
-  assign req_load = ~l2_req_valid | l2_req_ready;
+  assign req_load = ~skid_valid;
   assign pick_root_queue = root_waiting;
   assign pick_root_new = ~root_waiting & fill1_leave;
   assign pick_desc_queue = ~root_waiting & ~fill1_leave & desc_waiting;
@@ -291,30 +306,51 @@ module itc_miss_seq #(
     .head_data (desc_head)
   );
 
+  always_comb begin
+    new_valid = req_load & (pick_root_queue | pick_root_new | pick_desc_queue | pick_desc_new);
+    new_addr = {desc_addr, 6'd0};
+    new_id = alloc_index;
+    if (pick_root_queue) begin
+      new_addr = {root_addr, 6'd0};
+      new_id = root_head;
+    end
+    else if (pick_root_new) begin
+      new_addr = {head_root_ptr[34:1], 6'd0};
+      new_id = head_index;
+    end
+    else if (pick_desc_queue) begin
+      new_addr = {desc_head[38:5], 6'd0};
+      new_id = desc_head[4:0];
+    end
+  end
+
+  // REQUEST PORT
+  // A skid register behind the port register takes the request picked while
+  // the port is stalled. The picks then depend on the registered skid_valid,
+  // so l2_req_ready, which arrives late from across the core, only steers
+  // these two registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_req_valid <= 1'b0;
       l2_req_addr <= '0;
       l2_req_id <= '0;
+      skid_valid <= 1'b0;
     end
-    else if (req_load) begin
-      l2_req_valid <= pick_root_queue | pick_root_new | pick_desc_queue | pick_desc_new;
-      if (pick_root_queue) begin
-        l2_req_addr <= {root_addr, 6'd0};
-        l2_req_id <= root_head;
-      end
-      else if (pick_root_new) begin
-        l2_req_addr <= {head_root_ptr[34:1], 6'd0};
-        l2_req_id <= head_index;
-      end
-      else if (pick_desc_queue) begin
-        l2_req_addr <= {desc_head[38:5], 6'd0};
-        l2_req_id <= desc_head[4:0];
-      end
-      else if (pick_desc_new) begin
-        l2_req_addr <= {desc_addr, 6'd0};
-        l2_req_id <= alloc_index;
-      end
+    else if (!l2_req_valid || l2_req_ready) begin
+      l2_req_valid <= skid_valid | new_valid;
+      l2_req_addr <= skid_valid ? skid_addr : new_addr;
+      l2_req_id <= skid_valid ? skid_id : new_id;
+      skid_valid <= 1'b0;
+    end
+    else if (new_valid) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (new_valid) begin
+      skid_addr <= new_addr;
+      skid_id <= new_id;
     end
   end
 
@@ -364,6 +400,8 @@ module itc_miss_seq #(
         else $error("miss sequencer: fill grant without a fill");
       assert ($onehot0(miss_ready))
         else $error("miss sequencer: more than one miss ready");
+      assert (!ret_valid || ret_upper == (u_table.root[ret_id] & u_table.root_half[ret_id]))
+        else $error("miss sequencer: root half of entry %0d changed after its return", ret_id);
     end
   end
 

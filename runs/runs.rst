@@ -57,3 +57,75 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - 47,236
      - 6,060 (synthesis)
      - `R03 <top_place.rst>`_
+   * - R04
+     - see record
+     - itc_bank
+     - placed
+     - +28.1 / +28.1
+     - 0
+     - -8.7
+     - not run
+     - not run
+     - 20,950
+     - 2,680 (synthesis)
+     - `R04 to R09 <top_place_fixes.rst>`_
+   * - R05
+     - 5fb1146
+     - itc_top
+     - placed
+     - -32.9 / -32.9
+     - -706.7
+     - -5.5
+     - not run
+     - not run
+     - 47,309
+     - 6,090 (synthesis)
+     - `R04 to R09 <top_place_fixes.rst>`_
+   * - R06
+     - see record
+     - itc_top
+     - placed
+     - -23.8 / -23.8
+     - -27.7
+     - -2.9
+     - not run
+     - not run
+     - 47,117
+     - 6,120 (synthesis)
+     - `R04 to R09 <top_place_fixes.rst>`_
+   * - R07
+     - see record
+     - itc_top
+     - placed
+     - -1.5 / +1.1
+     - -1.5
+     - -7.5
+     - not run
+     - not run
+     - 47,365
+     - 6,120 (synthesis)
+     - `R04 to R09 <top_place_fixes.rst>`_
+   * - R08
+     - see record
+     - itc_top
+     - placed
+     - -70.1 / -70.1
+     - -559.8
+     - -1.9
+     - not run
+     - not run
+     - 47,375
+     - 6,120 (synthesis)
+     - `R04 to R09 <top_place_fixes.rst>`_
+   * - R09
+     - see record
+     - itc_top
+     - placed
+     - +2.4 / +2.4
+     - 0
+     - -1.9
+     - not run
+     - not run
+     - 47,562
+     - 6,120 (synthesis)
+     - `R04 to R09 <top_place_fixes.rst>`_

@@ -102,14 +102,27 @@ if {$core_left + $bank_width > $core_notch_x} {
 }
 
 # place_macro moves each macro to the nearest position that puts its pins
-# on the 48 nm M4 and M5 tracks. Asking for half a pitch less channel, or
-# half a pitch lower, keeps channels at 12 um or less, as the specification
-# allows, and tops inside the core.
+# on the M4 and M5 tracks, which can widen a channel past 12 um. A bank that
+# lands too far right is asked again one M4 pitch further left. Asking for
+# half a pitch lower keeps tops inside the core.
 set snap_margin 0.024
 set x $core_left
+set left_edge {}
 foreach name {u_bank1 u_bank2 u_bank3} {
   place_at $bank($name) $x $core_bottom R0
-  set x [expr {[lindex [box_of $bank($name)] 2] + $bank_channel - $snap_margin}]
+  if {$left_edge ne ""} {
+    set tries 0
+    while {[lindex [box_of $bank($name)] 0] - $left_edge > $bank_channel + 1e-6} {
+      if {[incr tries] > 4} {
+        error "$name: no position on the tracks within $bank_channel um of its neighbour"
+      }
+      set x [expr {$x - 0.048}]
+      $bank($name) setPlacementStatus UNPLACED
+      place_at $bank($name) $x $core_bottom R0
+    }
+  }
+  set left_edge [lindex [box_of $bank($name)] 2]
+  set x [expr {$left_edge + $bank_channel - $snap_margin}]
 }
 place_at $bank(u_bank0) $core_left [expr {$core_top - $bank_height - $snap_margin}] MX
 
