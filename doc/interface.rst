@@ -406,9 +406,8 @@ accepted. Returns can come in any order, at most one per cycle, and there is no
 ready. The partner may send a return only while it holds a credit, and each return
 spends one credit. It holds no credit after reset, and it must be out of reset and
 counting pulses on ``l2_ret_credit`` by cycle 70 after ``rt_rst_n`` rises (see
-Resets), because the first eight pulses are not repeated. The cache releases its
-own reset through a synchronizer and two register stages and then sweeps for 64
-cycles, so a partner whose own release takes up to 66 cycles loses no credit.
+Resets), because the first eight pulses are not repeated. The cache's own release
+and its 64-cycle sweep come first, so the partner has 70 cycles for its release.
 
 Each pulse on ``l2_ret_credit`` gives one credit. The cache gives eight pulses after
 reset (see Resets) and then one pulse for every sector that leaves its return buffer.
@@ -797,7 +796,7 @@ BIST_CTRL while a run is in progress is ignored.
 Bank ports
 ==========
 
-``itc_bank`` has the parameter ``REPLAY_DEPTH`` (16, range 8 to 24). Each output
+``itc_bank`` has the parameter ``REPLAY_DEPTH`` (24, range 8 to 24). Each output
 comes from a flop, and each input reaches a flop through at most a shallow level of
 gates. All ports are on ``rt_clk``.
 
@@ -1035,7 +1034,7 @@ Operations
 
 A lookup that must allocate has no room when all four ways of its set have a
 pending fill or the pending table is full. A lookup to be queued has no room when
-its port already holds REPLAY_DEPTH - REPLAY_DEPTH/4 entries (12 of 16) or the queue
+its port already holds REPLAY_DEPTH - REPLAY_DEPTH/4 entries (18 of 24) or the queue
 is full. A tag compare that hits in more than one way is an assertion failure.
 
 * Replay entries. An entry waits on its pending entry, is made ready by its FILL2 or

@@ -1,10 +1,13 @@
 include = "signoff/itc_bank.limits.toml"
 design = "designs/itc_bank.json"
 
+[vars]
+build_dir = "build/itc_bank"
+
 [files]
-synth = "build/itc_bank/1_synth.v"
-odb = "build/itc_bank/6_final.odb"
-gds = "build/itc_bank/6_final.gds"
+synth = "$build_dir/1_synth.v"
+odb = "$build_dir/6_final.odb"
+gds = "$build_dir/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,11 +34,19 @@ name = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.sv"]
 
 # SCAN
+# Scan flops replace the plain ones at floorplan and the chains are stitched
+# after global placement. scan_en is the flops' scan select and the clock
+# gates' test enable, and both are held low for the functional compare.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "ICGx1_ASAP7_75t_L/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement; the RTL ties scan_out low"
+reason = "the chains are stitched after global placement, so every scan port is rewired in the layout; the RTL leaves scan_in open and ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode only switches the clock of the top's AHB front end; the bank keeps the port and shifts on scan_en alone"
 
 # PORT BUDGETS
 # The bank's share of each top-to-bank path, derived in the plan's port budget

@@ -1,10 +1,14 @@
 include = "signoff/itc_top.limits.toml"
 design = "design.json"
 
+[vars]
+build_dir = "build/itc_top"
+bank_dir = "build/itc_bank"
+
 [files]
-synth = "build/itc_top/1_synth.v"
-odb = "build/itc_top/6_final.odb"
-gds = "build/itc_top/6_final.gds"
+synth = "$build_dir/1_synth.v"
+odb = "$build_dir/6_final.odb"
+gds = "$build_dir/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,9 +25,9 @@ sdc = ["constraints/itc_top_bist.sdc"]
 # MACROS
 [[macro]]
 name = "itc_bank"
-lef = "build/itc_bank/itc_bank.lef"
-gds = "build/itc_bank/6_final.gds"
-lib = { slow = "build/itc_bank/itc_bank_slow.lib", typical = "build/itc_bank/itc_bank_typ.lib", fast = "build/itc_bank/itc_bank_fast.lib" }
+lef = "$bank_dir/itc_bank.lef"
+gds = "$bank_dir/6_final.gds"
+lib = { slow = "$bank_dir/itc_bank_slow.lib", typical = "$bank_dir/itc_bank_typ.lib", fast = "$bank_dir/itc_bank_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -42,11 +46,23 @@ name = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.sv"]
 
 # SCAN
+# Scan flops replace the plain ones at floorplan and the top's six chains are
+# stitched after global placement. scan_en is the flops' scan select and the
+# clock gates' test enable, and both are held low for the functional compare.
+# Bits 37 to 6 pass to the banks as in the RTL and are compared.
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, "ICGx1_ASAP7_75t_L/SE" = 0 }
+ports = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]",
+         "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]"]
 stage = "layout"
-reason = "the chains are stitched after placement; the RTL ties scan_out low"
+reason = "the top's chains are stitched after global placement on scan bits 5 to 0; the RTL leaves those inputs open and ties those outputs low"
+
+# The chain that takes the AHB front end's flops enters them through a
+# negative-level latch on the launching rt_clk flop's clock.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from rt_clk flops to the flops on the muxed hclk, added at scan stitching"
 
 # PORT BUDGETS NOT IN THE LIMITS
 # The locked limits budget the functional ports in func and bist only. The test
@@ -109,3 +125,13 @@ load_ff = 10.0
 name = ["test_mode", "scan_en"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
+
+# FAULT BENCH
+# The BIST fail path needs a stuck cell in an SRAM model. The main bench may not bind into the design,
+# so this run stands apart and counts for coverage and mutants, not at a release.
+[[extra_bench]]
+top = "itc_tb"
+files = ["tb/itc_ref_model.sv", "tb/itc_l2_model.sv", "tb/itc_lookup_port.sv", "tb/itc_ahb_master.sv",
+         "tb/itc_swap_source.sv", "tb/itc_tb.sv", "tb/itc_sram_fault.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bist_faults"]

@@ -18,6 +18,8 @@ module itc_l2_model (
   int latency_max = 24;
   int stall_percent = 0;                // req_ready low
   bit any_order = 0;                    // return any due sector, not the oldest
+  bit paused = 0;                       // no returns, so the cache's queues fill up
+  int release_lag = 0;                  // cycles the partner stays in reset after rt_rst_n rises
 
   // STATE
 
@@ -37,6 +39,7 @@ module itc_l2_model (
   int      in_flight = 0;
   longint  reset_low = 0;
   longint  since_release = -1;
+  longint  fall_edge = -100;            // first edge that sampled rt_rst_n low in the latest reset
   longint  pulses = 0;
   longint  descriptors_of[int];         // descriptor requests per ID
   bit      judged = 0;
@@ -146,10 +149,23 @@ module itc_l2_model (
       reset_low++;
       since_release = -1;
       pulses = 0;
+      if (reset_low == 1)
+        fall_edge = cycle;
       if (reset_low == 4)
         judged = 1;
       if (reset_low >= 4 && (req_valid || ret_credit))
         fail($sformatf("l2_req_valid or l2_ret_credit high in cycle %0d of rt_rst_n", reset_low));
+    end else begin
+      reset_low = 0;
+      since_release++;
+    end
+
+    // The cache's outputs have their reset values only from the third edge after rt_rst_n falls, so
+    // the partner stays in reset that long even after a shorter pulse.
+    if (!rst_n || cycle < fall_edge + 3 || since_release < release_lag) begin
+      if (rst_n && cycle >= fall_edge + 3 && ret_credit)
+        fail($sformatf("l2_ret_credit pulsed in cycle %0d after reset, while the L2 partner was still in reset",
+                       since_release));
       foreach (sectors[index])
         sectors[index].busy = 0;
       roots_expected.delete();
@@ -159,8 +175,6 @@ module itc_l2_model (
       req_ready <= 0;
       ret_valid <= 0;
     end else if (judged) begin
-      reset_low = 0;
-      since_release++;
       if (ret_valid)
         returned(ret_id);
       if (ret_credit) begin
@@ -179,7 +193,7 @@ module itc_l2_model (
       sum_in_flight += in_flight;
       sum_credits += credits;
       request_cycles += req_valid;
-      chosen = credits > 0 ? next_return() : -1;
+      chosen = credits > 0 && !paused ? next_return() : -1;
       if (chosen >= 0) begin
         credits--;
         ret_valid <= 1;

@@ -37,6 +37,7 @@ module itc_lookup_port #(
   longint     blocked = 0;              // cycles with a request presented and req_ready low
   longint     reset_low = 0;
   longint     since_release = -1;       // 0 at the first edge that samples rt_rst_n high
+  longint     fall_edge = -100;         // first edge that sampled rt_rst_n low in the latest reset
   bit         judged = 0;
   bit         held = 0;                 // a response waited at the last edge
   bit [719:0] held_data = 0;
@@ -100,6 +101,8 @@ module itc_lookup_port #(
     if (!rst_n) begin
       reset_low++;
       since_release = -1;
+      if (reset_low == 1)
+        fall_edge = cycle;
       if (reset_low == 4)
         judged = 1;
       if (reset_low >= 4 && (req_ready || rsp_valid))
@@ -112,13 +115,14 @@ module itc_lookup_port #(
     if (judged) begin
       if (!rsp_ready)
         note_ready_low(PORT);
-      if (rst_n && since_release < OPEN_CYCLE && req_ready)
+      if (rst_n && since_release < OPEN_CYCLE && req_ready && cycle >= fall_edge + 3)
         fail($sformatf("port %0d: lkp%0d_req_ready high in cycle %0d after reset", PORT, PORT, since_release));
       if (rst_n && since_release == OPEN_CYCLE && !req_ready)
         fail($sformatf("port %0d: lkp%0d_req_ready still low in cycle %0d after reset", PORT, PORT, OPEN_CYCLE));
       if (held && rst_n && (!rsp_valid || rsp_data != held_data))
         fail($sformatf("port %0d: response changed while it waited for rsp_ready", PORT));
-      held = rsp_valid && !rsp_ready;
+      // A pulse of rt_rst_n can drop a waiting response in the three cycles that it takes to act.
+      held = rsp_valid && !rsp_ready && rst_n && cycle >= fall_edge + 3;
       held_data = rsp_data;
 
       if (rst_n && req_valid && !req_ready)

@@ -94,6 +94,48 @@ package itc_ref_model;
     longint    wait_states;
   } ahb_result_t;
 
+  // SRAM FAULTS
+
+  bit [41:0] sram_faults = 0;           // BIST fail bits whose macro gets a stuck cell
+  bit [41:0] fault_sites = 0;           // fail bits that a macro model has claimed
+
+  function automatic int text_find(string text, string part);
+    for (int index = 0; index + part.len() <= text.len(); index++)
+      if (text.substr(index, index + part.len() - 1) == part)
+        return index;
+    return -1;
+  endfunction
+
+  function automatic int digit_after(string text, string part);
+    int index = text_find(text, part);
+    if (index < 0 || index + part.len() >= text.len())
+      return -1;
+    index += part.len();
+    return text[index] >= "0" && text[index] <= "9" ? int'(text[index] - "0") : -1;
+  endfunction
+
+  // BIST fail bit of a macro, found from the instance names in its path, which survive flattening
+  function automatic int fault_site(string path);
+    int bank = digit_after(path, "u_bank");
+    int way = digit_after(path, "g_way[");
+    int transform = digit_after(path, "g_transform[");
+    int root = digit_after(path, "g_root[");
+    int predictor = digit_after(path, "g_macro[");
+    if (bank < 0)
+      return predictor >= 0 && predictor < 2 && text_find(path, "u_pred") >= 0 ? 40 + predictor : -1;
+    if (bank > 3)
+      return -1;
+    if (way >= 0 && way < 4)
+      return 10 * bank + way;
+    if (transform >= 0 && transform < 3)
+      return 10 * bank + 4 + transform;
+    if (root >= 0 && root < 2)
+      return 10 * bank + 7 + root;
+    if (text_find(path, "u_record") >= 0)
+      return 10 * bank + 9;
+    return -1;
+  endfunction
+
   // MEMORY IMAGE
 
   function automatic bit [63:0] mix(bit [63:0] value);

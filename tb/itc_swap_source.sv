@@ -17,6 +17,7 @@ module itc_swap_source (
   bit [23:0] settling[$];               // accepted swaps waiting for swap_ready
   longint    reset_low = 0;
   longint    since_release = -1;
+  longint    fall_edge = -100;          // first edge that sampled rt_rst_n low in the latest reset
   bit        judged = 0;
 
   initial begin
@@ -39,10 +40,10 @@ module itc_swap_source (
     if (!rst_n) begin
       reset_low++;
       since_release = -1;
-      if (reset_low == 4) begin
+      if (reset_low == 1)
+        fall_edge = cycle;
+      if (reset_low == 4)
         judged = 1;
-        settling.delete();
-      end
       if (reset_low >= 4 && swap_ready)
         fail($sformatf("swap_ready high in cycle %0d of rt_rst_n", reset_low));
     end else begin
@@ -50,8 +51,11 @@ module itc_swap_source (
       since_release++;
     end
 
+    if (cycle == fall_edge + 3)
+      settling.delete();
+
     if (judged) begin
-      if (rst_n && since_release < OPEN_CYCLE && swap_ready)
+      if (rst_n && since_release < OPEN_CYCLE && swap_ready && cycle >= fall_edge + 3)
         fail($sformatf("swap_ready high in cycle %0d after reset", since_release));
       if (rst_n && since_release == OPEN_CYCLE && !swap_ready)
         fail($sformatf("swap_ready still low in cycle %0d after reset", OPEN_CYCLE));

@@ -8,6 +8,7 @@ module itc_tb;
   logic rt_rst_n = 0;
   logic hresetn = 0;
   real  period_ns = 1.0;
+  real  hclk_period_ns = 2.0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -16,7 +17,7 @@ module itc_tb;
 
   initial begin
     #0.37ns;
-    forever #1ns hclk = ~hclk;
+    forever #(hclk_period_ns * 0.5ns) hclk = ~hclk;
   end
 
   always @(posedge rt_clk)
@@ -83,6 +84,7 @@ module itc_tb;
 
   longint watchdog = 60000;
   longint reset_low = 0;
+  longint fall_edge = -100;             // first edge that sampled rt_rst_n low in the latest reset
   longint last_accept = -1;
   longint bist_done_rise = -1;
   logic   bist_done_seen = 0;
@@ -92,18 +94,18 @@ module itc_tb;
       $display("BENCH FAIL watchdog: the run passed %0d cycles", watchdog);
       $finish;
     end
-    if (!rt_rst_n) begin
-      reset_low++;
-      if (reset_low == 4) begin
-        lookups_discard();
-        counters_clear();
-        predictor_reset();
-        epoch_edge = cycle;
-        desc_base = 0;
-        desc_base_moving = 0;
-      end
-    end else
-      reset_low = 0;
+    // The reset acts three edges after rt_rst_n is first seen low, however short the pulse.
+    reset_low = rt_rst_n ? 0 : reset_low + 1;
+    if (reset_low == 1)
+      fall_edge = cycle;
+    if (cycle == fall_edge + 3) begin
+      lookups_discard();
+      counters_clear();
+      predictor_reset();
+      epoch_edge = cycle;
+      desc_base = 0;
+      desc_base_moving = 0;
+    end
     if (rt_rst_n && u_port0.judged) begin
       if ((lkp0_req_valid && lkp0_req_ready) || (lkp1_req_valid && lkp1_req_ready) || (swap_valid && swap_ready))
         last_accept = cycle;
@@ -212,12 +214,12 @@ module itc_tb;
     cycles(16);
   endtask
 
-  // IDs outside the pool and fresh ranges
+  // IDs outside the pool and fresh ranges, each with its own tag
   int made = 0;
 
   function automatic bit [23:0] new_id(int bank, int set = -1);
     made++;
-    return make_id(bank, set < 0 ? made % 64 : set, 16'h2000 + made / 64);
+    return make_id(bank, set < 0 ? made % 64 : set, 16'h2000 + made);
   endfunction
 
   task automatic warm_pool(int per_set, int sets = 64);
@@ -415,14 +417,77 @@ module itc_tb;
         u_port1.push(0, ids[index]);
   endtask
 
+  // In a quiet cache every miss of a group reaches L2 within a few cycles, whatever its place in the bank.
+  task automatic expect_requests(bit [23:0] ids[$], longint limit, string what);
+    longint from = cycle;
+    int     missing = ids.size();
+    while (missing > 0 && cycle - from < limit) begin
+      cycles(1);
+      missing = 0;
+      foreach (ids[index])
+        if (!requested.exists(int'(ids[index])) || requested[int'(ids[index])] < from)
+          missing++;
+    end
+    foreach (ids[index])
+      if (!requested.exists(int'(ids[index])) || requested[int'(ids[index])] < from)
+        fail($sformatf("%s: no descriptor request for %h within %0d cycles", what, ids[index], limit));
+  endtask
+
+  // VICTIM ORDER
+
+  function automatic bit [23:0] plru_id(int letter, int bank, int set);
+    return make_id(bank, set, 16'h3000 + letter);
+  endfunction
+
+  task automatic plru_step(int letter, longint count, string what);
+    bit [23:0] group[$];
+    for (int set = 0; set < 64; set++)
+      for (int bank = 0; bank < 4; bank++)
+        group.push_back(plru_id(letter, bank, set));
+    push_alternating(group, letter);
+    drain();
+    foreach (group[index])
+      expect_fetches(group[index], count, what);
+  endtask
+
+  // Instances A to E in every set, starting from the cleared bits. The ways fill in the order 0, 2, 1, 3,
+  // after which a hit on A names way 2, so E evicts B and nothing else.
+  task automatic plru_order();
+    for (int letter = 0; letter < 4; letter++)
+      plru_step(letter, 1, "instances A to D in an untouched set");
+    plru_step(0, 1, "hit on A");
+    plru_step(4, 1, "E after the hit on A");
+    plru_step(0, 1, "A after E");
+    plru_step(2, 1, "C after E");
+    plru_step(3, 1, "D after E");
+    plru_step(1, 2, "B, the victim of E");
+  endtask
+
+  // Both ports' lookups of six instances fill the bank's replay queue to its limit while L2 holds its
+  // returns, so the highest entries hold waiters too, and every lookup must still be answered.
+  task automatic deep_queue(int bank);
+    bit [23:0] group[$];
+    for (int index = 0; index < 6; index++)
+      group.push_back(new_id(bank, 8 + index));
+    u_l2.paused = 1;
+    for (int round = 0; round < 8; round++)
+      push_alternating(group, round);
+    cycles(120);
+    u_l2.paused = 0;
+    drain();
+    foreach (group[index])
+      expect_fetches(group[index], 1, $sformatf("deep replay queue of bank %0d", bank));
+  endtask
+
   task automatic test_replay();
     bit [23:0] id;
     bit [23:0] group[$];
     longint    mark;
-    watchdog = 20000;
+    watchdog = 30000;
     u_l2.latency_min = 28;
     u_l2.latency_max = 28;
     start_up();
+    plru_order();
     warm_pool(1);
     counters_reset();
 
@@ -480,6 +545,22 @@ module itc_tb;
     push_alternating(group);
     drain();
 
+    // four misses to one set in consecutive slots take four ways
+    for (int bank = 0; bank < 4; bank++) begin
+      group = '{new_id(bank, 53), new_id(bank, 53), new_id(bank, 53), new_id(bank, 53)};
+      push_alternating(group);
+      expect_requests(group, 40, "four misses to one set");
+      drain();
+      push_alternating(group, 1);
+      drain();
+      foreach (group[index])
+        expect_fetches(group[index], 1, "four misses to one set, looked up again");
+    end
+
+    // deep replay queues
+    for (int bank = 0; bank < 4; bank++)
+      deep_queue(bank);
+
     // same-cycle misses in one bank
     group = '{new_id(3, 49), new_id(3, 50)};
     push_alternating(group);
@@ -499,6 +580,22 @@ module itc_tb;
     u_port1.push(1, id);
     drain();
     expect_fetches(id, 1, "prefetch of a cached instance");
+
+    // prefetches alone, two per cycle
+    group = '{new_id(0, 54), new_id(1, 54), new_id(2, 54), new_id(3, 54)};
+    foreach (group[index])
+      if (index % 2 == 0)
+        u_port0.push(3, group[index]);
+      else
+        u_port1.push(3, group[index]);
+    cycles(40);
+    drain();
+    foreach (group[index])
+      expect_fetches(group[index], 1, "prefetch of a new instance");
+    push_alternating(group, 1);
+    drain();
+    foreach (group[index])
+      expect_fetches(group[index], 1, "lookups after their prefetch");
 
     check_counters(1, 0);
     timed_burst();
@@ -743,6 +840,19 @@ module itc_tb;
     repeat (8) begin
       cycles(2);
       lookup_on(int'(cycle % 2), id);
+    end
+    drain();
+
+    // Fills held back by probes. Misses stream into bank 2 while swaps of instances that were never
+    // fetched probe it every third cycle, so fills often wait at the head of the return buffer.
+    for (int step = 0; step < 900; step++) begin
+      if (u_port0.waiting() < 2)
+        u_port0.push(0, new_id(2));
+      if (u_port1.waiting() < 2)
+        u_port1.push(0, new_id(2));
+      if (u_swap.queue.size() == 0)
+        u_swap.push(make_id(2, step % 64, 16'h3e00 + step / 64), 8'h11);
+      cycles(1);
     end
     drain();
 
@@ -1016,7 +1126,50 @@ module itc_tb;
       fail("no stretched AHB data phase to reset into");
   endtask
 
+  // The front end raises its request at the edge at which the data phase is seen stretched, and the rt
+  // side performs the write three rt_clk edges later. The pulse falls just after that edge, long before
+  // the acknowledge has come back and the request has fallen. Whatever the outcome, the write must be
+  // undone and never performed again.
+  task automatic pulse_in_write(bit [11:0] address, bit [31:0] data);
+    ahb_result_t result;
+    int          open;
+    int          first;
+    drain();
+    u_ahb.strict = 0;
+    open = u_ahb.post(1, address, data);
+    wait_data_phase();
+    cycles(3);
+    #0.3ns;
+    rt_rst_n = 0;
+    @(posedge rt_clk);
+    #0.25ns;
+    rt_rst_n = 1;
+    first = u_ahb.post(0, address == REG_BIST_CTRL ? REG_BIST_STATUS : address, 0);
+    u_ahb.collect(open, result);
+    if (result.aborted)
+      fail($sformatf("the write to %h under a one-cycle rt_rst_n was aborted", address));
+    $display("write to %h under a one-cycle rt_rst_n: %s", address, outcome(result));
+    u_ahb.collect(first, result);
+    $display("first read after the pulse: %s, data %h", outcome(result), result.data);
+    if (result.aborted || (!result.error && result.data != 0))
+      fail($sformatf("the first read after a pulse in a write to %h: %s, data %h", address, outcome(result),
+                     result.data));
+    wait_open();
+    u_ahb.strict = 1;
+    for (int count = 0; count < 300; count++) begin
+      if (!(lkp0_req_ready && lkp1_req_ready && swap_ready) || bist_done !== 0) begin
+        fail($sformatf("admission closed or bist_done high after a pulse in a write to %h", address));
+        break;
+      end
+      cycles(1);
+    end
+    reg_expect(REG_BIST_STATUS, 0);
+    reg_expect(REG_DESC_BASE_LO, 0);
+    reg_expect(REG_DESC_BASE_HI, 0);
+  endtask
+
   task automatic test_resets();
+    bit [23:0]   group[$];
     ahb_result_t result;
     int        number;
     int        open;
@@ -1114,6 +1267,38 @@ module itc_tb;
     reg_expect(REG_CTRL, 1);
     check_counters(1, 0);
     reg_write(REG_CTRL, CTRL_RESET);
+
+    // L2 partner leaving reset 40 cycles after the cache, which is still ahead of the credit pulses
+    u_l2.release_lag = 40;
+    #0.3ns;
+    rt_rst_n = 0;
+    cycles(10);
+    @(posedge rt_clk);
+    #0.25ns;
+    rt_rst_n = 1;
+    start_up();
+    cycles(10);
+    if (u_l2.pulses != 8 || u_l2.credits != 8)
+      fail($sformatf("L2 released 40 cycles late counted %0d credit pulses and holds %0d credits", u_l2.pulses,
+                     u_l2.credits));
+    u_l2.release_lag = 0;
+    group.delete();
+    for (int index = 0; index < 64; index++)
+      group.push_back(new_id(index % 4));
+    push_alternating(group);
+    drain();
+    check_counters(1, 0);
+
+    // one-cycle rt_rst_n pulses inside writes
+    pulse_in_write(REG_BIST_CTRL, 1);
+    pulse_in_write(REG_DESC_BASE_LO, 32'h7654_3200);
+    program_base(DESC_BASE);
+    group.delete();
+    foreach (pool[bank])
+      for (int index = 0; index < 16; index++)
+        group.push_back(pool[bank][index]);
+    push_alternating(group);
+    drain();
     timed_burst();
   endtask
 
@@ -1123,6 +1308,16 @@ module itc_tb;
                                    REG_BIST_STATUS, REG_BIST_FAIL_LO, REG_BIST_FAIL_HI, REG_BIST_CYCLES,
                                    REG_COUNTER_CLEAR, 12'h024, 12'h038, 12'h06c, 12'h070, 12'h400, 12'hffc};
   bit [31:0] write_patterns[] = '{32'hffff_fffe, 32'h5a5a_5a5a, 32'h0};
+
+  // Writable fields and ignored writes. Bit 0 of the patterns is clear so that BIST_CTRL starts no run.
+  task automatic write_readback();
+    foreach (write_patterns[pattern])
+      foreach (reset_addresses[index]) begin
+        reg_write(reset_addresses[index], write_patterns[pattern]);
+        reg_expect(reset_addresses[index], write_patterns[pattern] & writable_bits(reset_addresses[index])
+                                           | reset_value(reset_addresses[index]) & ~writable_bits(reset_addresses[index]));
+      end
+  endtask
 
   task automatic test_ahb();
     ahb_result_t result;
@@ -1137,13 +1332,14 @@ module itc_tb;
     for (int index = 0; index < COUNTERS; index++)
       reg_expect(REG_COUNTERS + 12'(4 * index), 0);
 
-    // Writable fields and ignored writes. Bit 0 of the patterns is clear so that BIST_CTRL starts no run.
-    foreach (write_patterns[pattern])
-      foreach (reset_addresses[index]) begin
-        reg_write(reset_addresses[index], write_patterns[pattern]);
-        reg_expect(reset_addresses[index], write_patterns[pattern] & writable_bits(reset_addresses[index])
-                                           | reset_value(reset_addresses[index]) & ~writable_bits(reset_addresses[index]));
-      end
+    write_readback();
+
+    // With hclk at exactly twice the rt_clk period every access meets the same phase, so the readback
+    // is repeated with hclk 5% slow.
+    hclk_period_ns = 2.1;
+    write_readback();
+    hclk_period_ns = 2.0;
+
     reg_write(REG_CTRL, 32'hffff_ffff);
     reg_expect(REG_CTRL, 32'h3);
     if (bist_done !== 0)
@@ -1284,6 +1480,54 @@ module itc_tb;
     timed_burst();
   endtask
 
+  // BIST FAULTS
+
+  // A BIST run with a stuck cell in each macro whose fail bit is set in faults. The cells are armed once
+  // the engines have started and removed when bist_done rises, before the top rewrites the predictor
+  // counters.
+  task automatic bist_with_faults(bit [41:0] faults, string what);
+    longint    requested_at = cycle;
+    bit [31:0] value;
+    reg_write(REG_BIST_CTRL, 1);
+    while (bist_done !== 0 && cycle - requested_at < 2000)
+      cycles(1);
+    sram_faults = faults;
+    while (bist_done_rise <= requested_at && cycle - requested_at < 20000)
+      cycles(1);
+    sram_faults = 0;
+    if (bist_done_rise <= requested_at) begin
+      fail($sformatf("BIST with %s: bist_done did not rise within 20000 cycles", what));
+      return;
+    end
+    predictor_reset();
+    cycles(100);
+    reg_expect(REG_BIST_STATUS, faults != 0 ? 32'h3 : 32'h1);
+    reg_expect(REG_BIST_FAIL_LO, faults[31:0]);
+    reg_expect(REG_BIST_FAIL_HI, {22'b0, faults[41:32]});
+    reg_read(REG_BIST_CYCLES, value);
+    if (value < 5184 || value > 20000)
+      fail($sformatf("BIST with %s: BIST_CYCLES reads %0d, outside 5184 to 20000", what, value));
+    if (bist_done !== 1 || bist_fail !== (faults != 0))
+      fail($sformatf("BIST with %s: bist_done is %b and bist_fail %b", what, bist_done, bist_fail));
+  endtask
+
+  // Stuck cells in half of the macros and then in the other half, so that every fail bit is seen set
+  // and then cleared by the next run. This needs the fault models bound into the SRAM models.
+  task automatic test_bist_faults();
+    watchdog = 40000;
+    u_l2.latency_min = 16;
+    u_l2.latency_max = 24;
+    start_up();
+    if (fault_sites != '1)
+      fail($sformatf("only the fail bits %h have an SRAM model that can take a fault", fault_sites));
+    bist_with_faults(42'h155_5555_5555, "faults in the even macros");
+    bist_with_faults(42'h2aa_aaaa_aaaa, "faults in the odd macros");
+    bist_with_faults(0, "no fault");
+    pattern_lookups();
+    warm_pool(1, 16);
+    timed_burst();
+  endtask
+
   initial begin
     string test = "workload";
     model_init();
@@ -1304,6 +1548,7 @@ module itc_tb;
       "resets":      test_resets();
       "ahb":         test_ahb();
       "bist":        test_bist();
+      "bist_faults": test_bist_faults();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     if (bist_fail !== 0)
