@@ -36,7 +36,7 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | SLVT share | at most 25% of cells | bank 0.1%, top 0.9% | R04, R09 |
 | Bank cells | 21,000 planned (corrected from 23,000) | 20,221 at synthesis, 20,950 placed | R04 |
 | Top cells | 40,000 planned (corrected from 16,000) | 41,047 at synthesis, 47,562 placed | R09 |
-| Mutants caught | at least 85% | 70% (open) | `signoff run --only mutants` on 5fb1146 |
+| Mutants caught | at least 85% | 100% of the main draw (90% by the main bench alone), 85% of the control draw | `signoff run --only mutants` on e6c68e0 |
 | Coverage, lines and branches | at least 90% | 98.8% and 98.4% on 613fc78 | `signoff run --only coverage` |
 | Routing, DRC, LVS, IR drop, flat timing | as in the limits | not run yet | |
 
@@ -72,9 +72,13 @@ package.
 
 ## Open items
 
-- Mutants: 70% of the drawn mutants are caught against 85%. The survivors sit in BIST
-  failure detection, the deep replay-queue entries, pseudo-LRU order, the prefetch
-  queue and the return buffer's order.
+- Three control mutants survive. Two change a register only where its value is already
+  forced (the drain counter's reset value, the BIST element counter at start) and one
+  changes `swap_ready` in the two cycles after `rt_rst_n` falls, before the interface
+  specification requires reset values.
+- The BIST failure path is checked by a separate fault bench (`test=bist_faults`),
+  which binds stuck cells into the SRAM models. Sign-off counts it for coverage and
+  mutants but not at a release.
 - Clock trees, routing, fill, GDS, extraction, the hand-off views from the routed
   databases, flat timing across both levels and the whole sign-off run at both levels
   have not been run on this commit.
