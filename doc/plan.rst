@@ -783,7 +783,12 @@ specification and the interface specification. The testbench runs are ``test=wor
 ``test=fill_stream``, ``test=replay``, ``test=hot_bank``, ``test=rsp_stalls``,
 ``test=port_hold``, ``test=swaps``, ``test=predictor``, ``test=resets``, ``test=ahb``
 and ``test=bist``. Their figures are in the interface specification, Testbench
-figures, and the design review maps each review finding to its run. Our own scripts add a scan shift simulation
+figures, and the design review maps each review finding to its run. A twelfth run,
+``test=bist_faults``, forces stuck cells into the SRAM models, first in the
+even-numbered macros, then in the odd ones, then in none, and checks the 42 fail bits,
+the BIST status and ``bist_fail`` after each BIST run. Because it reaches into the
+macro models, it is kept apart from the main testbench and counts for coverage and
+mutants only. Our own scripts add a scan shift simulation
 through every chain, a four-state reset simulation in which no control output is
 unknown after reset, flat timing across both levels, and a check of the placed design
 against the floorplan and scan targets.
