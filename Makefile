@@ -149,17 +149,60 @@ $(B)/$(LEVEL).lef: $(SUMS)/view_lef
 	$(call run,views_lef,CORNER=lef $(OPENROAD) flow/views.tcl)
 
 # CI FLOW
-# The bank through global placement. The stages stop on constraints that
-# name nothing, unconstrained endpoints, floating supply pins and unreached
-# SRAM supply pins. The floorplan check covers macros, keep-outs, pins and
-# routing layers.
+# The bank through global placement and scan stitching. The stages stop on
+# constraints that name nothing, unconstrained endpoints, floating supply pins
+# and unreached SRAM supply pins. The floorplan check covers macros,
+# keep-outs, pins, routing layers and the chains as stitched in the database.
+# The chain listing is then held to the count and balance, and a listing of
+# unbalanced chains and one short of a chain must both fail.
 ci-flow:
 	$(MAKE) LEVEL=itc_bank ci-bank
 
-ci-bank: $(B)/3_1_global.odb
+ci-bank: $(B)/3_2_scan.odb
 	$(call run,ci_bist,PLACE_STEP=constraints MODE=bist $(OPENROAD) flow/place.tcl)
 	$(call run,ci_shift,PLACE_STEP=constraints MODE=shift $(OPENROAD) flow/place.tcl)
-	CHECK_DB=$(B)/3_1_global.odb CHECK_LEGALIZED=0 openroad -exit -no_init scripts/check_floorplan.tcl
+	CHECK_DB=$(B)/3_2_scan.odb CHECK_LEGALIZED=0 openroad -exit -no_init scripts/check_floorplan.tcl
+	$(PYTHON_EXE) scripts/check_scan.py --chains $(B)/3_2_scan_chains.txt --count 8
+	@for case in scan_bad_balance_chains.txt scan_bad_count_chains.txt; do \
+	  if $(PYTHON_EXE) scripts/check_scan.py --chains tests/cases/$$case --count 8 > $(B)/check_$${case%.txt}.log 2>&1; then \
+	    echo "the scan check passed tests/cases/$$case"; exit 1; \
+	  fi; \
+	  grep -q "^check_scan: [0-9]* failed" $(B)/check_$${case%.txt}.log || { cat $(B)/check_$${case%.txt}.log; exit 1; }; \
+	  echo "the scan check fails tests/cases/$$case, as it must: $$(grep '^FAIL' $(B)/check_$${case%.txt}.log)"; \
+	done
+
+# SCAN SHIFT SIMULATION
+# Flushes every chain of the level in shift mode, from a netlist written from
+# the database that SCAN_SOURCE names. The top runs the banks' netlists
+# inside it, from the database that their views came from, so all 38 chains
+# are shifted. Then the small cases: one must pass and three must fail.
+SCAN_SOURCE ?= 3_place
+SCAN_CASES := $(B)/scan_cases
+BLOCK_SCAN := $(foreach block,$(BLOCKS),--block $(block) --block-db $(BLOCK_DIR)/$(block)/$(VIEW_SOURCE).odb \
+  --block-chains $(BLOCK_DIR)/$(block)/3_2_scan_chains.txt)
+.PHONY: scan_sim scan_cases
+
+scan_sim: $(B)/$(SCAN_SOURCE).odb
+	$(call run,scan_sim,$(PYTHON_EXE) scripts/scan_shift.py --level $(LEVEL) --db $(B)/$(SCAN_SOURCE).odb --chains $(B)/3_2_scan_chains.txt $(BLOCK_SCAN) --out $(B)/scan_sim)
+	@grep -E "^(shift|chain|trace|simulation)" $(B)/scan_sim.log
+	@$(MAKE) --no-print-directory scan_cases
+
+scan_cases:
+	@mkdir -p $(SCAN_CASES)
+	@$(PYTHON_EXE) scripts/scan_shift.py --level scan_small --netlist tests/cases/scan_small.v \
+	  --chains tests/cases/scan_small_chains.txt --out $(SCAN_CASES)/small > $(SCAN_CASES)/small.log 2>&1 || \
+	  { cat $(SCAN_CASES)/small.log; echo "the scan check fails tests/cases/scan_small.v"; exit 1; }
+	@echo "the scan check passes tests/cases/scan_small.v"
+	@for case in scan_small.v:scan_bad_order_chains.txt scan_small.v:scan_bad_swap_chains.txt scan_bad_si.v:scan_small_chains.txt; do \
+	  netlist=$${case%%:*}; chains=$${case##*:}; name=$$(basename $$netlist .v)_$$(basename $$chains .txt); \
+	  if $(PYTHON_EXE) scripts/scan_shift.py --level scan_small --netlist tests/cases/$$netlist \
+	      --chains tests/cases/$$chains --out $(SCAN_CASES)/$$name > $(SCAN_CASES)/$$name.log 2>&1; then \
+	    echo "the scan check passed tests/cases/$$netlist with $$chains"; exit 1; \
+	  fi; \
+	  grep -qE '^(trace|simulation) FAIL' $(SCAN_CASES)/$$name.log || \
+	    { cat $(SCAN_CASES)/$$name.log; echo "the scan check on $$chains ended without a verdict"; exit 1; }; \
+	  echo "the scan check fails tests/cases/$$netlist with $$chains, as it must: $$(grep -E '^(trace|simulation) ' $(SCAN_CASES)/$$name.log | tr '\n' ' ')"; \
+	done
 
 # PROTOCOL MODELS
 MODELS := $(wildcard model/*.m)

@@ -64,6 +64,17 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from rt_clk flops to the flops on the muxed hclk, added at scan stitching"
 
+# PORTS THAT THE INTERFACE LEAVES CONSTANT OR UNREAD
+[[allow]]
+what = "constant_output"
+names = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]", "l2_req_addr[3]", "l2_req_addr[4]", "l2_req_addr[5]"]
+reason = "every L2 request is for a whole 64-byte sector, so the interface specification fixes address bits 5 to 0 at zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "the register port takes word accesses only: the interface specification ignores the byte address bits and HSIZE, and HTRANS bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY"
+
 # PORT BUDGETS NOT IN THE LIMITS
 # The locked limits budget the functional ports in func and bist only. The test
 # ports, hresetn (released on an hclk edge, as AHB requires) and every port in
