@@ -753,9 +753,11 @@ comes with an inverter, and the miss sequencer alone is about 20,700 cells (its
 32-entry in-flight table about 8,600 and the eight 448-bit sectors of the return
 buffer about 7,800). The largest other items are the response crossbar with both E6
 registers (about 6,000) and the register port (about 3,700). A bank's cells take
-2,770 um2 once the scan flops are in, and with the macros at 53% of a core inside a
-2.16 um margin the die comes out at 180.6 x 120.4 um, the planned outline. The top is counted again after placement, repeaters
-included. Nothing was padded or cut to reach these figures. LVT is the main flavour,
+3,078 um2 once the scan flops and repair buffers are in, and with the macros at 53% of
+a core inside a 2.16 um margin the die comes out at 182.25 x 121.5 um (run R04). The
+top was counted again after placement, repeaters included: 41,047 cells at synthesis
+and 47,562 placed (run R09), of which about 6,500 are repeaters and electrical
+repair buffers on the long runs through the band. Nothing was padded or cut to reach these figures. LVT is the main flavour,
 for flops and clock buffers, and SLVT is used for repair on at most 25% of the cells.
 
 Protocol models
