@@ -384,7 +384,8 @@ module itc_bank #(
     .clk              (rt_clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .fill_load        (e2_fill1 | e2_fill2),
+    .descriptor_load  (e2_fill1),
+    .root_load        (e2_fill2),
     .fill_data        (fill_data),
     .read_valid       (e3_result),
     .write_descriptor (e3_fill1),
@@ -547,8 +548,19 @@ module itc_bank #(
 
   // CHECKS
 `ifndef SYNTHESIS
+  // A gate-level start can show rst_n high before the top's reset pipeline
+  // has flushed, so the checks wait for the first reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge rt_clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge rt_clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(cmd_valid && busy))
         else $error("command while the bank is busy");
       assert (!(cmd_valid && e2_swap))

@@ -5,7 +5,8 @@ module itc_bank_data (
   input  logic         scan_en,
 
   // FILL DATA IN E2
-  input  logic         fill_load,
+  input  logic         descriptor_load,   // FILL1
+  input  logic         root_load,         // FILL2
   input  logic [447:0] fill_data,
 
   // ACCESS IN E3
@@ -31,22 +32,42 @@ module itc_bank_data (
   output logic [5:0]   bist_fail          // transform 0-2, root 0-1, record
 );
 
-  // FILL REGISTER
-  logic         fill_clk;
-  logic [447:0] fill_q;
+  // FILL REGISTERS
+  // The root arrays keep a copy of their fill bits apart from the record and
+  // transform arrays. A shared register would sit in one macro channel and
+  // reach the other under the macro row, where M2 and M4 are blocked.
+  logic         descriptor_clk;
+  logic         root_clk;
+  logic [447:0] descriptor_q;
+  logic [255:0] root_q;
 
-  itc_clock_gate u_fill_gate (
+  itc_clock_gate u_descriptor_gate (
     .clk         (clk),
-    .enable      (fill_load | ~rst_n),
+    .enable      (descriptor_load | ~rst_n),
     .test_enable (scan_en),
-    .gclk        (fill_clk)
+    .gclk        (descriptor_clk)
   );
 
-  always_ff @(posedge fill_clk) begin
+  itc_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (root_load | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (root_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
     if (!rst_n) begin
-      fill_q <= '0;
+      descriptor_q <= '0;
     end else begin
-      fill_q <= fill_data;
+      descriptor_q <= fill_data;
+    end
+  end
+
+  always_ff @(posedge root_clk) begin
+    if (!rst_n) begin
+      root_q <= '0;
+    end else begin
+      root_q <= fill_data[255:0];
     end
   end
 
@@ -72,7 +93,7 @@ module itc_bank_data (
       .ce           (read_valid | write_descriptor),
       .we           (write_descriptor),
       .addr         (address),
-      .wdata        (fill_q[64 + 128 * k +: 128]),
+      .wdata        (descriptor_q[64 + 128 * k +: 128]),
       .rdata        (transform[k]),
       .bist_active  (bist_active),
       .bist_ce      (bist_ce),
@@ -91,7 +112,7 @@ module itc_bank_data (
       .ce           (read_valid | write_root),
       .we           (write_root),
       .addr         (address),
-      .wdata        (fill_q[128 * k +: 128]),
+      .wdata        (root_q[128 * k +: 128]),
       .rdata        (root[k]),
       .bist_active  (bist_active),
       .bist_ce      (bist_ce),
@@ -109,7 +130,7 @@ module itc_bank_data (
     .ce           (read_valid | write_descriptor),
     .we           (write_descriptor),
     .addr         (address),
-    .wdata        (fill_q[63:0]),
+    .wdata        (descriptor_q[63:0]),
     .rdata        (record),
     .bist_active  (bist_active),
     .bist_ce      (bist_ce),

@@ -269,8 +269,19 @@ module itc_bank_pending #(
 
   // CHECKS
 `ifndef SYNTHESIS
+  // A gate-level start can show rst_n high before the top's reset pipeline
+  // has flushed, so the checks wait for the first reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(fill_valid && !valid[fill_index]))
         else $error("fill or cancel names free pending entry %0d", fill_index);
       assert (!(fill_valid && !sent[fill_index]))

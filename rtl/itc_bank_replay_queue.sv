@@ -292,8 +292,19 @@ module itc_bank_replay_queue #(
 
   // CHECKS
 `ifndef SYNTHESIS
+  // A gate-level start can show rst_n high before the top's reset pipeline
+  // has flushed, so the checks wait for the first reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(ack_valid_q && (ack_entry_q >= 5'(DEPTH) || !valid[ack_entry_q[INDEX_BITS-1:0]] || state[ack_entry_q[INDEX_BITS-1:0]] != ISSUED)))
         else $error("ack for replay entry %0d, which is not issued", ack_entry_q);
       assert (!(write_valid && write_new && valid[write_slot[INDEX_BITS-1:0]]))

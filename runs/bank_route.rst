@@ -1,0 +1,232 @@
+Bank clock tree and global routing (R10)
+========================================
+
+We took the bank from placement through the clock tree into global routing
+with ``make place``, ``make cts`` and ``make route`` in a build folder of its
+own. The clock tree met timing, but global routing did not converge, so the
+bank has no detailed routing, fill, parasitics, GDS or hand-off views from a
+routed database yet, and no sign-off run was made on it.
+
+Placement
+---------
+
+Placement gave the figures of R04 again: 20,950 cells, 21 of them SLVT, 54%
+utilization, WNS +28.1 ps in func and bist and a worst hold of -8.7 ps with
+ideal clocks. Scan stitching made 8 chains of 505 or 506 flops.
+
+Clock tree
+----------
+
+Before the tree is built, the 78 buffers that electrical repair had put on
+the gated clock nets are removed, and the ten SRAM clock pins are taken off
+the clock net. The tree builder then made a register tree of depth 5 (1,536
+sinks, 132 leaf buffers) and a shallower tree of depth 3 for the 38 clock
+gates, each gate with a tree of depth 2 below it. Each SRAM clock pin hangs on
+its own BUFx12 fed from the input net of the nearest register leaf.
+
+In the first run the tag ways 2 and 3 were clocked at 304 ps against 368 to
+382 ps for the other SRAMs. Their nearest leaf belonged to the clock gates'
+tree, which is two levels shallower. Leaves that drive a clock gate are now
+skipped, and all ten SRAM pins arrive within 367.7 to 381.7 ps at the slow
+corner (latest arrival, 5% derate included), against a mean register arrival
+of 335.5 ps.
+
+Hold repair added 3,051 HB4xp67 cells, 1,898 of them directly on scan-in
+pins. The tree stage ends at 24,401 cells and 11,650 um2 with the macros
+(56%).
+
+.. list-table:: Timing after the tree, parasitics estimated from placement
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+   * - func and bist, slow
+     - +24.3
+     - 0
+     - +30.4
+   * - func and bist, fast
+     - +134.0
+     - 0
+     - +13.9
+
+``make clock_report CLOCK_SOURCE=4_cts`` gave the table below. Early and
+late are the register and SRAM clock pins' latencies, spread is their
+difference, and setup and hold are the timer's worst skews, which include the
+clock gates' enable checks. Shift reads fewer sinks because the timer passes
+no edge through a clock gate whose test enable is held at 1.
+
+::
+
+   mode   clock   corner    early     late   spread    setup     hold  buffers
+   func   rt_clk  slow      287.4    382.9     95.5    221.3    116.9      477
+   func   rt_clk  fast      165.6    222.0     56.4    140.6    -66.7      477
+   func   rt_clk  typ       209.3    279.5     70.2    170.1     84.4      477
+   shift  rt_clk  slow      312.6    381.7     69.1    221.3    116.9      477
+   shift  rt_clk  fast      178.5    222.0     43.5    140.6    -65.2      477
+   shift  rt_clk  typ       227.0    279.5     52.6    170.1     84.4      477
+
+Bist gives the same figures as func. The report fails, as it must, on a
+copy of the database whose clock buffers are removed (``FAIL func rt_clk:
+no clock tree (0 buffers, 1584 sinks on rt_clk)``).
+
+The first two tree runs stopped with a segmentation fault in
+``sta::Properties::getProperty`` while the slack summary was written. The
+summary read the slack of a path end after a second path search, which frees
+it. The slack is now read right after its own search.
+
+Global routing
+--------------
+
+Global routing ran for 56 minutes, six rounds of 50 extra iterations, without
+removing the overflow, and we stopped it. A run of the same database with five
+congestion iterations gave:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              371156        160125           43.14%            10 /  1 / 14204
+   M3              483191        275031           56.92%             1 /  7 / 2112
+   M4              371001        112434           30.31%            10 /  2 / 4321
+   M5              355115         65936           18.57%             3 /  4 / 379
+   Total          1580463        613526           38.82%            24 / 14 / 21016
+
+Usage is low overall. 15,066 of the 21,016 overflow lie over the data macros
+on the horizontal layers, where the macros' obstructions block M1 to M4, so
+only vertical M5 can pass over them. Below the top of the data row (y 86 um)
+nothing horizontal can cross a macro pair, and the band above it, 35 um tall,
+must carry those detours as well as the wiring of all the logic. 556 nets have
+pins on both sides of a macro pair below the row top. Most are the fill write
+data, since each fill bit below 256 goes to two macros in different channels
+(the record and root 0 share bits 63 to 0, transform 0 and root 0 bits 127 to
+64, transform 0 and root 1 bits 191 to 128, transform 1 and root 1 bits 255 to
+192). Placement repair buffered these nets along Steiner trees that run
+straight through the macros, and 293 of the crossing nets are driven by such a
+buffer, for example:
+
+::
+
+   net2920: u_data.g_root\[0\].u_sram.u_macro/wd_in[19] (137.5, 46.9)  place2921/Y (19.1, 46.8)
+
+We judged these trials at global routing with five congestion iterations.
+The placement, density and data-row trials were placed and given a tree anew
+in a scratch folder, and the others start from the tree database above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Crossing nets
+     - Total overflow
+   * - As built, layer adjustment 0.25
+     - 556
+     - 21,016
+   * - Layer adjustment 0.10
+     - 556
+     - 13,810
+   * - Placement buffers of the crossing nets removed
+     - not counted
+     - 17,911
+   * - Routability-driven global placement
+     - not counted
+     - 19,143
+   * - Global placement density 0.45
+     - 670
+     - 29,121
+   * - Data row ordered record, transform 2, root 0, transform 0, root 1, transform 1
+     - 379
+     - 15,512
+   * - M6 open to bank signals
+     - 556
+     - 0
+
+The new order puts every shared fill bit except the record's into one
+channel, and the remaining crossings between neighbouring channels. With M6
+open, routing finished in 25 s with 350,374 um of wire against 434,683 um,
+which confirms that the horizontal capacity past the data row is what is
+missing. M6 is not a fix, though: the specification keeps the banks to M1 to
+M5, sign-off holds the bank's signals to M5, and the top's widened M6 straps
+run over the data rows. CUGR (``-use_cugr``) left 15,453 nets with overflow.
+
+The cause lies in the floorplan and placement, not in the routing stage:
+
+* the data row needs a macro order in which macros that share fill bits face
+  one channel, as in the trial above;
+* the fill and result registers and the BIST collars of each channel's macros
+  need to be held in that channel (fences or region constraints), so that
+  placement repair buffers them where the wires can run;
+* if that is not enough, a horizontal corridor past the row is needed, for
+  example a gap under it, at the cost of die height.
+
+Split fill register and channel placement (R12)
+-----------------------------------------------
+
+Two further attempts followed, judged the same way.
+
+The fill register was split in the RTL. The root arrays now keep their own
+copy of fill bits 255 to 0 (``root_q``, loaded by FILL2), apart from the
+record and transform arrays (``descriptor_q``, loaded by FILL1), so no fill
+register drives two macros in different channels any more. The register
+costs 256 flops, and the bank rose to 21,782 cells after placement. Every
+bench run passes with the change. With five congestion iterations the total
+overflow fell from 21,016 to 17,231 (M2 12,669, M4 3,097), 13,602 of it still
+over the macros.
+
+We then tried to hold each data macro's logic in its own channel. After
+global placement, a script moved the cells up to three levels of logic from
+each macro's data pins into the channel that the pins face, at the pin's
+height, with the fill and result register bits of that macro just above the
+channel, and the scan chains were stitched on those places. The timing was
+repaired by the tree stage (+8.7 ps at SS). With three congestion iterations,
+the moved placement gave 22,005 overflow and the unmoved one 22,403, while the
+wire demand rose from 564,078 to 649,383 tracks. The overflow that remained
+over the macros came from the nets that reach every macro of the row, the
+BIST controls, address and enables: placement repair buffers them along
+Steiner trees that cross the macros at any height, for example
+
+::
+
+   _07927_: BUFx2/Y (38.6, 57.8) to BUFx2/A (24.8, 23.8) ... (157.7, 42.7)
+
+The channel script was dropped, since it changed nothing that matters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Congestion iterations
+     - Total overflow
+   * - As built (R10)
+     - 5
+     - 21,016
+   * - Fill register split
+     - 5
+     - 17,231
+   * - Fill register split, as placed
+     - 3
+     - 22,403
+   * - Fill register split, logic held in the channels
+     - 3
+     - 22,005
+
+What is left is the floorplan. A broadcast net of the row cannot reach the
+six macros without crossing one of them below the row top, unless its tree
+is built in the band and drops down each channel, and placement repair does
+not build trees that way. The remaining options are a horizontal corridor
+under the data row, which costs die height against the 1.5:1 outline at 53%,
+or registering the row's broadcasts once per channel in the RTL, which moves
+the BIST engine's compare timing. Neither was tried in this run.
+
+Not run
+-------
+
+Detailed routing, fill, extraction, the final reports at SS and FF, GDS,
+the LEF and Liberty views of a routed bank and the sign-off run of the bank
+were not reached. The picture of the routed bank was not made. The flow for
+these stages (``make route``, ``final``, ``gds``, and ``bank_views
+VIEW_SOURCE=6_final VIEW_DIR=...``) is written but has not run end to end.
+The bank's views in the route build folder were written from the tree
+database (``VIEW_SOURCE=4_cts``), only so that the top's placement could
+start. Their insertion delay (232 ps late and 157 ps early at the slow
+corner) is not that of a routed tree.
