@@ -293,3 +293,46 @@ bench_targets:
 
 clean:
 	rm -rf $(B)
+
+# FLAT TIMING
+# Both levels' final netlists with the top's parasitics and each bank's by
+# path, one session for every mode and corner. Any setup or hold miss, or a
+# session that gives no summary line, fails the target.
+FLAT_TOP ?= build/itc_top
+FLAT_BANK ?= build/itc_bank
+FLAT_DIR ?= build/flat
+FLAT_RUNS := $(foreach mode,func bist shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+.PHONY: flat_timing
+
+flat_timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).txt)
+	@status=0; \
+	for run in $(FLAT_RUNS); do \
+	  lines=$$(grep -c "^FLAT " $(FLAT_DIR)/$$run.txt); \
+	  test "$$lines" -eq 2 || { echo "$$run: no summary"; status=1; }; \
+	  grep "^FLAT " $(FLAT_DIR)/$$run.txt; \
+	  awk '/^FLAT / && ($$6 < 0 || $$13 < 0) { exit 1 }' $(FLAT_DIR)/$$run.txt || status=1; \
+	done; \
+	test $$status -eq 0 && echo "flat timing met in every mode and corner" || { echo "flat timing FAILED"; exit 1; }
+
+$(FLAT_DIR)/%.txt: scripts/flat_timing.tcl $(FLAT_TOP)/6_final.v $(FLAT_BANK)/6_final.v
+	@mkdir -p $(FLAT_DIR)
+	TOP_DIR=$(FLAT_TOP) BANK_DIR=$(FLAT_BANK) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  REPORT=$@.new openroad -exit -no_init scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/$*.log; exit 1; }
+	@mv $@.new $@
+
+# IR SPLIT
+# The static drop of each level from its sign-off report against its share,
+# and their sum against the limit per rail, then a pair of reports whose top
+# share is over, which must fail.
+IR_BANK_REPORT ?= build/signoff/itc_bank/report.json
+IR_TOP_REPORT ?= build/signoff/itc_top/report.json
+.PHONY: ir_split
+
+ir_split:
+	$(PYTHON_EXE) scripts/ir_split.py $(IR_BANK_REPORT) $(IR_TOP_REPORT)
+	@if $(PYTHON_EXE) scripts/ir_split.py tests/cases/ir_split_bad/bank.json tests/cases/ir_split_bad/top.json > /dev/null; then \
+	  echo "the IR split check passed tests/cases/ir_split_bad"; exit 1; \
+	else \
+	  echo "the IR split check fails on tests/cases/ir_split_bad, as it must"; \
+	fi

@@ -129,3 +129,39 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - 47,562
      - 6,120 (synthesis)
      - `R04 to R09 <top_place_fixes.rst>`_
+   * - R10
+     - see record
+     - itc_bank
+     - clock tree, global route not converged
+     - +24.3 / +24.3 (estimated)
+     - 0
+     - +13.9 (fast, estimated)
+     - 21,016
+     - not run
+     - 24,401
+     - 3,575 (after the tree)
+     - `R10 and R12 <bank_route.rst>`_
+   * - R11
+     - see record
+     - itc_top
+     - placed on interim bank views, tree stopped
+     - +1.6 / +1.6
+     - 0
+     - -5.2
+     - not run
+     - not run
+     - 47,661
+     - not taken
+     - `R11 <top_route.rst>`_
+   * - R12
+     - b555ba8
+     - itc_bank
+     - clock tree, global route not converged
+     - +11.5 / +11.5 (estimated)
+     - 0
+     - +12.7 (fast, estimated)
+     - 17,231
+     - not run
+     - 25,697
+     - 3,661 (after the tree)
+     - `R10 and R12 <bank_route.rst>`_

@@ -12,8 +12,11 @@ full scan and an L-shaped outline that wraps the core's box-test unit.
 ![itc_top after placement, the four banks in blue (run R09)](runs/itc_top_place.png)
 
 The design is **not signed off**. Both levels are placed with their scan chains
-stitched and meet setup at placement. The clock trees, routing, GDS and the whole
-sign-off run are still ahead, and the open items stand in `signoff/pending`.
+stitched and meet setup at placement, and the bank has its clock tree. The bank's
+global routing does not converge: below the top of its data-macro row only M5 can
+cross the macros, and the row's shared nets overflow there (runs R10 and R12). So
+routing, GDS, the hand-off views from routed databases, flat timing and the whole
+sign-off run are still ahead.
 
 ## Targets and results
 
@@ -37,8 +40,11 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Bank cells | 21,000 planned (corrected from 23,000) | 20,221 at synthesis, 20,950 placed | R04 |
 | Top cells | 40,000 planned (corrected from 16,000) | 41,047 at synthesis, 47,562 placed | R09 |
 | Mutants caught | at least 85% | 100% of the main draw (90% by the main bench alone), 85% of the control draw | `signoff run --only mutants` on e6c68e0 |
-| Coverage, lines and branches | at least 90% | 98.8% and 98.4% on 613fc78 | `signoff run --only coverage` |
-| Routing, DRC, LVS, IR drop, flat timing | as in the limits | not run yet | |
+| Coverage, lines and branches | at least 90% | 98.8% and 98.4% | `signoff run --only coverage` on 9e4ead8 |
+| Gate simulation, top's synthesized netlist | every run from three random starts and all ones | 11 of 11 pass | `signoff run --only gatesim` on b555ba8 (final netlist not built) |
+| Bank clock tree at SS and FF, func and bist | setup and hold met | setup +11.5 ps, hold +12.7 ps (estimated, placement parasitics) | R12 |
+| Bank global routing | no overflow | 17,231 (open) | R12 |
+| Detailed routing, DRC, LVS, IR drop, flat timing | as in the limits | not run yet | |
 
 The four-state reset simulation in Icarus passes: no control output of the top is
 unknown after reset (`make reset_sim`). Both protocol models pass, and each catches
@@ -56,6 +62,8 @@ document).
 | `make ci-flow` | the bank through global placement and scan stitching, with the floorplan and scan check |
 | `make reset_sim` | the four-state reset simulation of the top |
 | `make bench_targets` | hit latency and BIST cycles from a sign-off bench run |
+| `make cts`, `make route`, `make final`, `make gds` | clock tree, global and detailed routing, fill and extraction, GDS of a level |
+| `make scan_sim`, `make clock_report` | the scan shift simulation and the skew and insertion delay of a level |
 | `make model`, `make model_bad` | the Murphi protocol models and their seeded faults (outside CI) |
 | `bash .ci/run` | the landing checks |
 
@@ -79,9 +87,13 @@ package.
 - The BIST failure path is checked by a separate fault bench (`test=bist_faults`),
   which binds stuck cells into the SRAM models. Sign-off counts it for coverage and
   mutants but not at a release.
-- Clock trees, routing, fill, GDS, extraction, the hand-off views from the routed
-  databases, flat timing across both levels and the whole sign-off run at both levels
-  have not been run on this commit.
+- The bank's global routing leaves 17,231 overflow (R12). The nets that reach every
+  macro of the data row (BIST controls, address and enables) are buffered along trees
+  that cross the macros below the row top, where M1 to M4 are blocked. A corridor
+  under the row or one register of these nets per channel is the next step.
+- Detailed routing, fill, GDS, extraction, the hand-off views from routed databases,
+  flat timing across both levels (`make flat_timing`, written but not yet run), the IR
+  split (`make ir_split`) and the whole sign-off run at both levels have not run.
 - The locked limits give no budgets for the test ports, `hresetn` or any port in
   `shift`. The top's sign-off configuration adds its own `[[timing.port]]` rows for
   them, derived in the specification.
