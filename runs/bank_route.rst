@@ -168,7 +168,7 @@ The fill register was split in the RTL. The root arrays now keep their own
 copy of fill bits 255 to 0 (``root_q``, loaded by FILL2), apart from the
 record and transform arrays (``descriptor_q``, loaded by FILL1), so no fill
 register drives two macros in different channels any more. The register
-costs 256 flops, and the bank rose to 21,782 cells after placement. Every
+costs 256 flops, and the bank rose to 21,080 cells at synthesis and 21,804 after placement. Every
 bench run passes with the change. With five congestion iterations the total
 overflow fell from 21,016 to 17,231 (M2 12,669, M4 3,097), 13,602 of it still
 over the macros.
@@ -189,7 +189,13 @@ Steiner trees that cross the macros at any height, for example
 
    _07927_: BUFx2/Y (38.6, 57.8) to BUFx2/A (24.8, 23.8) ... (157.7, 42.7)
 
-The channel script was dropped, since it changed nothing that matters.
+A last trial kept the logic in the channels and gave every net with sinks in
+several channels below the row top a BUFx4 of its own in the band above each
+such channel (937 nets, 968 buffers), so that the net would cross in the band.
+The overflow rose to 31,736, with more of it on M3 and M5 in the band, and
+the global router still ran wires across the macros at the sinks' height
+within three iterations. Both scripts were dropped, since neither lowered the
+overflow.
 
 .. list-table::
    :header-rows: 1
@@ -209,11 +215,14 @@ The channel script was dropped, since it changed nothing that matters.
    * - Fill register split, logic held in the channels
      - 3
      - 22,005
+   * - As above, and a buffer above each channel for every net with sinks in several channels
+     - 3
+     - 31,736
 
 What is left is the floorplan. A broadcast net of the row cannot reach the
 six macros without crossing one of them below the row top, unless its tree
-is built in the band and drops down each channel, and placement repair does
-not build trees that way. The remaining options are a horizontal corridor
+is built in the band and drops down each channel, and the global router did
+not keep to such trees even when they were built. The remaining options are a horizontal corridor
 under the data row, which costs die height against the 1.5:1 outline at 53%,
 or registering the row's broadcasts once per channel in the RTL, which moves
 the BIST engine's compare timing. Neither was tried in this run.
