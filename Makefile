@@ -127,17 +127,123 @@ $(B)/3_place_timing_%.txt: $(SUMS)/report_%
 $(B)/3_place.png: $(B)/3_place.odb flow/image.py
 	$(PYTHON_EXE) flow/image.py $(B)/3_place.def $@
 
+# CLOCK TREE AND ROUTING
+MODE_SDCS := $(foreach mode,func bist shift,$(SDC_DIR)/$(LEVEL)_$(mode).sdc)
+.PHONY: cts route final gds clock_report
+
+cts: $(B)/4_cts.odb
+route: $(B)/5_2_route.odb
+
+# The top repairs hold after the tree in sessions of its own, one for func
+# and bist and one for shift, since its shift constraints can't follow func
+# in one session.
+LEVEL_HOLD := $(wildcard flow/$(LEVEL)/hold.tcl)
+
+$(SUMS)/cts: $(B)/3_place.odb FORCE
+	$(call checksum,$< flow/cts.tcl $(LEVEL_HOLD) $(COMMON) $(MODE_SDCS) $(BLOCK_VIEWS),LEVEL MACROS BLOCKS CLOCK_LAYERS,openroad -version;)
+
+$(B)/4_cts.odb: $(SUMS)/cts
+	$(call run,4_cts,$(OPENROAD) flow/cts.tcl)
+ifneq ($(LEVEL_HOLD),)
+	$(call run,4_cts_hold,HOLD_STAGE=4_cts HOLD_MODES="func bist" $(OPENROAD) $(LEVEL_HOLD))
+	$(call run,4_cts_shift,HOLD_STAGE=4_cts HOLD_MODES=shift $(OPENROAD) $(LEVEL_HOLD))
+	@head -4 $(B)/4_cts_timing_func_bist.txt
+	@head -2 $(B)/4_cts_timing_shift.txt
+else
+	@head -4 $(B)/4_cts_timing.txt
+endif
+
+$(SUMS)/grt: $(B)/4_cts.odb FORCE
+	$(call checksum,$< flow/route.tcl $(COMMON) $(MODE_SDCS) $(BLOCK_VIEWS),LEVEL SIGNAL_LAYERS CLOCK_LAYERS,openroad -version;)
+
+$(B)/5_1_grt.odb: $(SUMS)/grt
+	$(call run,5_1_grt,ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
+	@grep -h "GRT-0096\|overflow" $(B)/5_1_grt.log | tail -3
+	@head -4 $(B)/5_1_grt_timing.txt
+
+$(SUMS)/drt: $(B)/5_1_grt.odb FORCE
+	$(call checksum,$< flow/route.tcl $(COMMON),LEVEL SIGNAL_LAYERS,openroad -version;)
+
+$(B)/5_2_route.odb: $(SUMS)/drt
+	$(call run,5_2_route,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
+	@grep FLW-0021 $(B)/5_2_route.log
+
+# FINISHING
+# Fill, the final database, netlist and parasitics, then the GDS.
+final: $(B)/6_final.odb $(B)/6_final.png
+
+$(SUMS)/final: $(B)/5_2_route.odb FORCE
+	$(call checksum,$< flow/final.tcl $(LEVEL_HOLD) $(COMMON) $(MODE_SDCS) $(BLOCK_VIEWS),LEVEL,openroad -version;)
+
+$(B)/6_final.odb: $(SUMS)/final
+	$(call run,6_final,$(OPENROAD) flow/final.tcl)
+ifneq ($(LEVEL_HOLD),)
+	$(call run,6_final_shift,HOLD_STAGE=6_final HOLD_MODES=shift $(OPENROAD) $(LEVEL_HOLD))
+	@head -2 $(B)/6_final_timing_shift.txt
+endif
+	@head -4 $(B)/6_final_timing.txt
+
+$(B)/6_final.png: $(B)/6_final.odb flow/image.py
+	$(PYTHON_EXE) flow/image.py $(B)/6_final.def $@
+
+gds: $(B)/6_final.gds
+
+# gds.py stops when a block's GDS is missing (see BLOCK_ABSTRACTS there).
+BLOCK_GDS := $(wildcard $(foreach block,$(BLOCKS),$(BLOCK_DIR)/$(block)/$(block).gds))
+
+$(B)/6_final.gds: $(B)/6_final.odb flow/gds.py $(BLOCK_GDS)
+	$(call run,6_gds,$(PYTHON_EXE) flow/gds.py $(B)/6_final.def $@)
+	@tail -1 $(B)/6_gds.log
+
+# Skew and insertion delay of every clock at both corners in every mode,
+# then the same report on a copy without a clock tree, which must fail.
+CLOCK_SOURCE ?= 6_final
+
+clock_report: $(B)/$(CLOCK_SOURCE).odb
+ifneq ($(LEVEL_HOLD),)
+	$(call run,clock_report,CLOCK_SOURCE=$(CLOCK_SOURCE) CLOCK_MODES="func bist" $(OPENROAD) scripts/clock_report.tcl)
+	$(call run,clock_report_shift,CLOCK_SOURCE=$(CLOCK_SOURCE) CLOCK_MODES=shift CLOCK_APPEND=1 $(OPENROAD) scripts/clock_report.tcl)
+else
+	$(call run,clock_report,CLOCK_SOURCE=$(CLOCK_SOURCE) $(OPENROAD) scripts/clock_report.tcl)
+endif
+	@cat $(B)/clock_report_$(CLOCK_SOURCE).txt
+	@CASE_DB=$(B)/$(CLOCK_SOURCE).odb CASE_OUT=$(B)/clock_report_bad.odb $(OPENROAD) tests/cases/clock_report_no_tree.tcl > $(B)/clock_report_bad_case.log 2>&1 \
+	  || { tail -20 $(B)/clock_report_bad_case.log; exit 1; }
+	@if CLOCK_SOURCE=clock_report_bad CLOCK_MODES=func $(OPENROAD) scripts/clock_report.tcl > $(B)/clock_report_bad.log 2>&1; then \
+	  echo "the clock report passed tests/cases/clock_report_no_tree.tcl"; exit 1; \
+	else \
+	  echo "the clock report fails on tests/cases/clock_report_no_tree.tcl, as it must"; \
+	fi
+
 # BANK VIEWS
 # One session a corner: with several loaded, the fast view gets the slow
 # clock-to-output.
 VIEW_LEVEL := itc_bank
 VIEW_SOURCE ?= 3_place
+VIEW_DIR ?= build/$(VIEW_LEVEL)
 export VIEW_SOURCE
-VIEWS := build/$(VIEW_LEVEL)/$(VIEW_LEVEL).lef \
-  $(foreach corner,slow fast typ,build/$(VIEW_LEVEL)/$(VIEW_LEVEL)_$(corner).lib)
+VIEWS := $(VIEW_DIR)/$(VIEW_LEVEL).lef \
+  $(foreach corner,slow fast typ,$(VIEW_DIR)/$(VIEW_LEVEL)_$(corner).lib)
+
+# A routed source also hands off its netlist, parasitics, constraints and GDS.
+ifeq ($(VIEW_SOURCE),6_final)
+VIEWS += $(foreach view,v spef sdc gds,$(VIEW_DIR)/$(VIEW_LEVEL).$(view))
+endif
 
 bank_views:
-	$(MAKE) LEVEL=$(VIEW_LEVEL) BUILD_DIR=build/$(VIEW_LEVEL) $(VIEWS)
+	$(MAKE) LEVEL=$(VIEW_LEVEL) BUILD_DIR=$(VIEW_DIR) $(VIEWS)
+
+$(B)/$(LEVEL).v: $(B)/6_final.odb
+	cp $(B)/6_final.v $@
+
+$(B)/$(LEVEL).spef: $(B)/6_final.odb
+	cp $(B)/6_final.spef $@
+
+$(B)/$(LEVEL).gds: $(B)/6_final.gds
+	cp $< $@
+
+$(B)/$(LEVEL).sdc: $(SDC_DIR)/$(LEVEL)_func.sdc
+	cp $< $@
 
 $(SUMS)/view_%: $(B)/$(VIEW_SOURCE).odb FORCE
 	$(call checksum,$< flow/views.tcl $(COMMON) $(SDC_DIR)/$(LEVEL)_func.sdc,LEVEL VIEW_SOURCE,openroad -version;)

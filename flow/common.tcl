@@ -176,3 +176,72 @@ proc read_corner_libraries {corners} {
 proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 }
+
+# Stages that repair or report several modes read them in turn. Only func
+# and bist hold the BIST state by case analysis, so it is cleared before
+# each read.
+proc read_mode {mode} {
+  set bist_active [get_cells -quiet {*bist_active$*}]
+  if {[llength $bist_active]} {
+    unset_case_analysis [get_pins -of_objects $bist_active -filter "direction == output"]
+  }
+  read_constraints $mode
+  set_propagated_clock [all_clocks]
+}
+
+# One line per corner: worst setup slack, its total and worst hold slack
+# (ps), appended to the report under the mode's name.
+proc report_corner_slacks {report mode corners} {
+  set handle [open $report a]
+  foreach corner $corners {
+    set line "$mode $corner"
+    foreach {delay name} {max setup min hold} {
+      # One path per group comes back, so the worst is the least of them. A
+      # path end lives only until the next search, so its slack is read at
+      # once.
+      set worst ""
+      foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      set total 0.0
+      foreach path [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      append line [format " %s WNS %.1f TNS %.1f" $name $worst $total]
+    }
+    puts $handle $line
+  }
+  close $handle
+}
+
+# Slack of func and bist at both corners, then the worst func paths. The
+# session is left in func.
+proc report_modes {report} {
+  file delete $report
+  foreach mode {func bist} {
+    read_mode $mode
+    report_corner_slacks $report $mode {slow fast}
+  }
+  read_mode func
+  report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+}
+
+# Hold is repaired in every mode, since bist and shift have paths of their
+# own into the SRAMs and along the scan chains. The SRAM inputs need 50 ps
+# of hold, so the HB delay cells, which the platform list bars, are freed
+# for hold repair only. The session is left in the first mode. The top's
+# shift constraints can't follow func in one session, so it names its modes.
+proc repair_hold {margin {modes {func bist shift}}} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  foreach mode $modes {
+    read_mode $mode
+    repair_timing -hold -hold_margin $margin
+  }
+  set_flow_dont_use
+  read_mode [lindex $modes 0]
+}

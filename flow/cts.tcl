@@ -1,0 +1,223 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $out/3_place.odb
+read_corner_libraries {slow fast}
+read_constraints func
+set_parasitics
+set_flow_dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer BUFx12_ASAP7_75t_L
+
+# PLACEMENT BUFFERS ON CLOCK NETS
+# Electrical repair in placement runs before the clock is known, so it
+# buffers the larger gated clock nets like data nets. Those chains would be
+# balanced into the tree, so they come out first. The walk passes clock
+# gates and the register port's clock mux.
+set clock_ports {}
+foreach port {rt_clk hclk} {
+  if {[$block findBTerm $port] ne "NULL"} {
+    lappend clock_ports $port
+  }
+}
+set clock_nets {}
+foreach port $clock_ports {
+  lappend clock_nets [[$block findBTerm $port] getNet]
+}
+set placement_buffers {}
+while {[llength $clock_nets]} {
+  set net [lindex $clock_nets 0]
+  set clock_nets [lrange $clock_nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || !([regexp {^(BUF|ICG)} $master] || [string match *_mux.u_mux [$inst getName]])} {
+      continue
+    }
+    if {[string match BUF* $master]} {
+      lappend placement_buffers [$inst getName]
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend clock_nets [$output getNet]
+      }
+    }
+  }
+}
+set placement_buffers [lsort -unique $placement_buffers]
+if {[llength $placement_buffers]} {
+  remove_buffers {*}$placement_buffers
+}
+utl::info FLW 11 "Removed [llength $placement_buffers] placement buffers from clock nets."
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, balanced
+# apart from the registers. Their clock pins come off the net here and go
+# onto the register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(MACROS)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend srams [list $inst [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# TREE
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Leaf buffers of the register tree under a net: buffers that drive no
+# other buffer and no clock gate. The gates hang on a shallower tree of
+# their own, whose leaves would clock an SRAM early. Any buffer counts, since
+# the tree builder's delay buffers need not be the tree's own cell.
+proc leaf_buffers {net_name} {
+  set leaves {}
+  set nets [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set below 0
+      set gates 0
+      foreach load [$output getITerms] {
+        set load_master [[[$load getInst] getMaster] getName]
+        if {[$load isInputSignal] && [string match BUF* $load_master]} {
+          incr below
+        }
+        if {[string match ICG* $load_master]} {
+          incr gates
+        }
+      }
+      if {$below} {
+        lappend nets $output
+      } elseif {!$gates} {
+        lappend leaves $inst
+      }
+    }
+  }
+  return $leaves
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the
+# input net of the nearest leaf buffer, so that it sits at the registers'
+# depth in the tree.
+set index 0
+foreach entry $srams {
+  lassign $entry sram pin_name net_name
+  set iterm [$sram findITerm $pin_name]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set best 0
+  foreach leaf [leaf_buffers $net_name] {
+    set location [$leaf getLocation]
+    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    set loads {}
+    foreach load [[$block findNet $net_name] getITerms] {
+      lappend loads [[[$load getInst] getMaster] getName]
+    }
+    error "no leaf buffer under $net_name for [$sram getName], loads [lsort -unique $loads]"
+  }
+  set parent [[$nearest findITerm A] getNet]
+  $iterm connect $parent
+
+  set sram_box [$sram getBBox]
+  set side [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? -1 : 1}]
+  set x [expr {($pin_x + $side * 3 * $dbu) / double($dbu)}]
+  set y [expr {$pin_y / double($dbu)}]
+  set sram_name [string map {\\ {}} [$sram getName]]
+  insert_buffer -buffer_cell $clock_buffer -net [$parent getName] \
+    -load_pins [get_pins $sram_name/$pin_name] -location [list $x $y] \
+    -buffer_name clkbuf_sram_$index
+  incr index
+}
+detailed_placement
+
+# CONSTRAINTS ON THE TREE
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints find once the tree is built.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# REPAIR
+# Both corners are loaded, so hold is repaired at the fast corner too. The
+# margins cover the step from estimated to extracted wires, and the hold
+# margin also the few picoseconds that flat timing at the top loses. On the
+# bank, hold repair adds about 3,000 HB4 cells, two thirds of them on
+# scan-in pins.
+foreach mode {func bist} {
+  read_mode $mode
+  repair_timing -setup -setup_margin 20
+}
+# At the top, hold is repaired in sessions of their own after this one
+# (hold.tcl). In this session, hold repair read the AHB and L2 inputs about
+# 300 ps short of what a fresh session reads on the same database, and its
+# delay cells cost that much setup.
+if {$level ne "itc_top"} {
+  repair_hold 15
+  repair_timing -setup -setup_margin 10
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set report $out/4_cts_clock.txt
+set handle [open $report w]
+foreach corner {slow fast} {
+  puts $handle "== $corner"
+  foreach port $clock_ports {
+    puts $handle [format "%s mean register arrival %.1f ps" $port [mean_clock_arrival $port $corner]]
+  }
+}
+puts $handle "== SRAM clock pins, latest arrival"
+foreach entry $srams {
+  set pin [get_pins [[lindex $entry 0] getName]/[lindex $entry 1]]
+  puts $handle [format "%-45s %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+puts $handle "== Block clock pins, earliest and latest arrival over both corners"
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(BLOCKS)} {
+    set pin [get_pins [$inst getName]/rt_clk]
+    puts $handle [format "%-45s %.1f %.1f ps" [get_full_name $pin] \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+}
+close $handle
+foreach corner {slow fast} {
+  report_clock_skew -scenes $corner -digits 1 >> $report
+  report_clock_latency -scenes $corner -digits 1 >> $report
+}
+
+report_modes $out/4_cts_timing.txt
+report_design_area
+# The repair summary's buffer count is not a cell count, so the hold cells
+# are counted in the database.
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    incr hold_cells
+  }
+}
+utl::info FLW 12 "$hold_cells HB hold cells in the database."
+
+write_db $out/4_cts.odb

@@ -1,0 +1,76 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set step $::env(ROUTE_STEP)
+set ::clock_tree_built 1
+
+switch $step {
+  global {
+    read_db $out/4_cts.odb
+    read_corner_libraries {slow fast}
+    set_parasitics
+    set_flow_dont_use
+    read_mode func
+
+    # LAYERS
+    # The stock quarter of each layer stays free for the detailed router.
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+
+    global_route -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
+    estimate_parasitics -global_routing
+
+    # REPAIR
+    # Only what the routed wires newly break. Hold is kept in every mode, as
+    # in the tree stage.
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 10
+    if {$level eq "itc_top"} {
+      repair_hold 10 {func bist}
+    } else {
+      repair_hold 10
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_repair.rpt
+
+    # ANTENNAS
+    # The technology LEF has no antenna rules, so this finds nothing unless
+    # the rules change.
+    repair_antennas
+    check_antennas
+
+    estimate_parasitics -global_routing
+    report_modes $out/5_1_grt_timing.txt
+    report_design_area
+    set hold_cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match HB* [[$inst getMaster] getName]]} {
+        incr hold_cells
+      }
+    }
+    utl::info FLW 12 "$hold_cells HB hold cells in the database."
+    write_db $out/5_1_grt.odb
+  }
+
+  detail {
+    read_db $out/5_1_grt.odb
+
+    lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+    detailed_route -output_drc $out/5_2_route_drc.rpt -verbose 1 \
+      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    check_antennas
+
+    # The router's own count of what is left.
+    set violations 0
+    if {[file exists $out/5_2_route_drc.rpt]} {
+      set handle [open $out/5_2_route_drc.rpt]
+      set violations [regexp -all -line {^violation type:} [read $handle]]
+      close $handle
+    }
+    utl::info FLW 21 "$violations routing violations after detailed route."
+
+    report_design_area
+    write_db $out/5_2_route.odb
+  }
+}
