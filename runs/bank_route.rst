@@ -218,14 +218,22 @@ overflow.
    * - As above, and a buffer above each channel for every net with sinks in several channels
      - 3
      - 31,736
+   * - Fill register split, data row raised 8.64 um over a routing corridor
+     - 3
+     - 27,830
+
+Raising the data row by 8.64 um, so that a strip under it could carry the
+crossing wires, took that height from the band above the row and gave 27,830
+overflow, so the floorplan was left as it was.
 
 What is left is the floorplan. A broadcast net of the row cannot reach the
 six macros without crossing one of them below the row top, unless its tree
 is built in the band and drops down each channel, and the global router did
-not keep to such trees even when they were built. The remaining options are a horizontal corridor
-under the data row, which costs die height against the 1.5:1 outline at 53%,
-or registering the row's broadcasts once per channel in the RTL, which moves
-the BIST engine's compare timing. Neither was tried in this run.
+not keep to such trees even when they were built. The remaining options are a corridor under the data row that
+does not come out of the band, which costs die height against the 1.5:1
+outline at 53%, or registering the row's broadcasts once per channel in the
+RTL, which moves the BIST engine's compare timing. Neither was tried in this
+run.
 
 Not run
 -------
