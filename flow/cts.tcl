@@ -157,6 +157,68 @@ detailed_placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
+# REGISTER PORT CLOCK MUX
+# In shift, rt_clk reaches the AHB front end through the clock mux. The tree
+# builder hangs the mux's rt_clk input on a delay chain, which clocked the
+# front end about 500 ps after the mean register arrival in shift, and shift
+# hold repair then delayed every AHB input by as much, which broke func setup
+# on hclk. The input is moved to the rt_clk buffer whose arrival, plus the
+# hclk_muxed tree, comes nearest that mean.
+set mux [$block findInst u_hclk_mux.u_mux]
+if {$mux ne "NULL"} {
+  read_mode func
+  set rt_clk_input [$mux findITerm A1]
+  set old_net [$rt_clk_input getNet]
+  set below [expr {[mean_clock_arrival hclk slow] - [get_property [get_pins u_hclk_mux.u_mux/B1] arrival_max_rise]}]
+  set target [expr {[mean_clock_arrival rt_clk slow] - $below}]
+
+  set best ""
+  set best_error 0
+  set nets [list [[$block findBTerm rt_clk] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      lappend nets $output
+      set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+      set error [expr {abs($arrival - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $output
+        set best_error $error
+        set best_arrival $arrival
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no rt_clk buffer found for u_hclk_mux.u_mux/A1"
+  }
+  $rt_clk_input disconnect
+  $rt_clk_input connect $best
+
+  # The delay chain that fed the input alone is removed.
+  set removed 0
+  while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+    set driver [lindex [$old_net getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $old_net
+    set old_net $input_net
+    incr removed
+  }
+  utl::info FLW 13 [format "u_hclk_mux.u_mux/A1 moved to %s (%.1f ps, target %.1f ps), %d delay buffers removed." \
+    [$best getName] $best_arrival $target $removed]
+  estimate_parasitics -placement
+}
+
 # REPAIR
 # Both corners are loaded, so hold is repaired at the fast corner too. The
 # margins cover the step from estimated to extracted wires, and the hold
@@ -168,9 +230,8 @@ foreach mode {func bist} {
   repair_timing -setup -setup_margin 20
 }
 # At the top, hold is repaired in sessions of their own after this one
-# (hold.tcl). In this session, hold repair read the AHB and L2 inputs about
-# 300 ps short of what a fresh session reads on the same database, and its
-# delay cells cost that much setup.
+# (hold.tcl), since its shift constraints can't follow func and bist in one
+# session.
 if {$level ne "itc_top"} {
   repair_hold 15
   repair_timing -setup -setup_margin 10

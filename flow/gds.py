@@ -20,7 +20,7 @@ options.lefdef_config.lef_files = [
     f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
     f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
 ] + [f"{platform}/lef/{macro}.lef" for macro in macros] + [
-    f"{os.environ['BLOCK_DIR']}/{block}/{block}.lef" for block in blocks
+    os.path.abspath(f"{os.environ['BLOCK_DIR']}/{block}/{block}.lef") for block in blocks
 ]
 options.lefdef_config.read_lef_with_def = False
 

@@ -152,7 +152,7 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - not run
      - 47,661
      - not taken
-     - `R11 <top_route.rst>`_
+     - `R11 and R13 <top_route.rst>`_
    * - R12
      - b555ba8
      - itc_bank
@@ -165,3 +165,15 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - 25,697
      - 3,661 (after the tree)
      - `R10 and R12 <bank_route.rst>`_
+   * - R13
+     - 59e59ef with the tree changes of the next commit
+     - itc_top
+     - clock tree with hold, global route not converged (interim bank views)
+     - -80.6 / -80.6 (estimated)
+     - -607.0
+     - -3.3 (fast, estimated)
+     - 138,538 (no congestion iterations)
+     - not run
+     - 69,644
+     - 9,370 (after the tree)
+     - `R11 and R13 <top_route.rst>`_

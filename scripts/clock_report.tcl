@@ -118,7 +118,10 @@ set rows {}
 set failures {}
 foreach mode $modes {
   read_mode $mode
-  set clocks [get_full_name [all_clocks]]
+  set clocks {}
+  foreach clock_object [all_clocks] {
+    lappend clocks [get_full_name $clock_object]
+  }
   if {![llength $clocks]} {
     error "mode $mode defines no clock"
   }

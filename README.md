@@ -16,7 +16,8 @@ stitched and meet setup at placement, and the bank has its clock tree. The bank'
 global routing does not converge: below the top of its data-macro row only M5 can
 cross the macros, and the row's shared nets overflow there (runs R10 and R12). So
 routing, GDS, the hand-off views from routed databases, flat timing and the whole
-sign-off run are still ahead.
+sign-off run are still ahead. The top's clock tree is built on interim bank views, and its
+global routing does not converge either (R13).
 
 ## Targets and results
 
@@ -44,6 +45,8 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Gate simulation, top's synthesized netlist | every run from three random starts and all ones | 11 of 11 pass | `signoff run --only gatesim` on b555ba8 (final netlist not built) |
 | Bank clock tree at SS and FF, func and bist | setup and hold met | setup +11.5 ps, hold +12.7 ps (estimated, placement parasitics) | R12 |
 | Bank global routing | no overflow | 17,231 (open) | R12 |
+| Top clock tree, func and bist at SS | setup met | -80.6 ps on 13 scan paths into the banks (estimated, interim bank views) | R13 |
+| Top global routing | no overflow | 138,538 before congestion iterations (open) | R13 |
 | Detailed routing, DRC, LVS, IR drop, flat timing | as in the limits | not run yet | |
 
 The four-state reset simulation in Icarus passes: no control output of the top is
@@ -91,6 +94,12 @@ package.
   macro of the data row (BIST controls, address and enables) are buffered along trees
   that cross the macros below the row top, where M1 to M4 are blocked. A corridor
   under the row or one register of these nets per channel is the next step.
+- The top's global routing does not converge either (138,538 overflow before any
+  congestion iteration, R13, on interim bank views). The wires that leave the bottom
+  banks' north pins, all on M5, turn horizontal in one strip along their edges. Its
+  clock tree is built with hold repaired in every mode, and 13 setup misses (-80.6 ps)
+  remain from the `scan_in` ports to the banks' `scan_in` pins, which the bank's
+  Liberty view times in func because it is written without case analysis.
 - Detailed routing, fill, GDS, extraction, the hand-off views from routed databases,
   flat timing across both levels (`make flat_timing`, written but not yet run), the IR
   split (`make ir_split`) and the whole sign-off run at both levels have not run.
