@@ -83,6 +83,8 @@ package.
 
 ## Open items
 
+The routing misses stand in `signoff/pending` with their figures.
+
 - Three control mutants survive. Two change a register only where its value is already
   forced (the drain counter's reset value, the BIST element counter at start) and one
   changes `swap_ready` in the two cycles after `rt_rst_n` falls, before the interface
