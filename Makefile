@@ -24,7 +24,7 @@ KEEP_NETS :=
 CORE_UTILIZATION := 53
 SIGNAL_LAYERS := M2-M5
 CLOCK_LAYERS := M4-M5
-TIMING_REPAIR := 0
+TIMING_REPAIR := 1
 else ifeq ($(LEVEL),itc_top)
 MACROS := fakeregfile_64x64
 OTHER_MACROS := $(BANK_MACROS)
@@ -154,7 +154,7 @@ else
 endif
 
 $(SUMS)/grt: $(B)/4_cts.odb FORCE
-	$(call checksum,$< flow/route.tcl $(COMMON) $(MODE_SDCS) $(BLOCK_VIEWS),LEVEL SIGNAL_LAYERS CLOCK_LAYERS,openroad -version;)
+	$(call checksum,$< flow/route.tcl $(wildcard flow/$(LEVEL)/route.tcl) $(COMMON) $(MODE_SDCS) $(BLOCK_VIEWS),LEVEL SIGNAL_LAYERS CLOCK_LAYERS,openroad -version;)
 
 $(B)/5_1_grt.odb: $(SUMS)/grt
 	$(call run,5_1_grt,ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
@@ -268,6 +268,11 @@ ci-bank: $(B)/3_2_scan.odb
 	$(call run,ci_bist,PLACE_STEP=constraints MODE=bist $(OPENROAD) flow/place.tcl)
 	$(call run,ci_shift,PLACE_STEP=constraints MODE=shift $(OPENROAD) flow/place.tcl)
 	CHECK_DB=$(B)/3_2_scan.odb CHECK_LEGALIZED=0 openroad -exit -no_init scripts/check_floorplan.tcl
+	@if CHECK_DB=tests/cases/itc_bank_bad_floorplan.def openroad -exit -no_init scripts/check_floorplan.tcl > $(B)/check_floorplan_bad.log 2>&1; then \
+	  echo "the floorplan check passed tests/cases/itc_bank_bad_floorplan.def"; exit 1; \
+	fi
+	@grep -q "^FAIL slvt_share" $(B)/check_floorplan_bad.log || { cat $(B)/check_floorplan_bad.log; exit 1; }
+	@echo "the floorplan check fails tests/cases/itc_bank_bad_floorplan.def, as it must: $$(grep -c '^FAIL' $(B)/check_floorplan_bad.log) items"
 	$(PYTHON_EXE) scripts/check_scan.py --chains $(B)/3_2_scan_chains.txt --count 8
 	@for case in scan_bad_balance_chains.txt scan_bad_count_chains.txt; do \
 	  if $(PYTHON_EXE) scripts/check_scan.py --chains tests/cases/$$case --count 8 > $(B)/check_$${case%.txt}.log 2>&1; then \

@@ -64,9 +64,12 @@ set_output_delay {*}$rt_outside -max 550 $l2_outputs
 set_output_delay {*}$rt_outside -min 0 $l2_outputs
 
 # The scan ports carry no data in this mode, but once the chains are
-# stitched they start and end register paths. Half the period keeps them
-# constrained without an exception.
-set_input_delay {*}$rt_outside -max 500 [get_ports scan_in*]
+# stitched they start and end register paths, so they keep budgets instead
+# of an exception. scan_out keeps half the period. scan_in gets a quarter,
+# because the banks' scan_in pins lie up to 400 um from the ports and are
+# clocked about 280 ps ahead of the mean register arrival, and the banks'
+# Liberty keeps their setup arc in this mode.
+set_input_delay {*}$rt_outside -max 250 [get_ports scan_in*]
 set_input_delay {*}$rt_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$rt_outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$rt_outside -min 0 [get_ports scan_out*]

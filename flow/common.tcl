@@ -245,3 +245,108 @@ proc repair_hold {margin {modes {func bist shift}}} {
   set_flow_dont_use
   read_mode [lindex $modes 0]
 }
+
+# CHANNEL REGIONS
+# Buffers added after global placement belong to no region, so the placer
+# would push a buffer between two cells of a bank data channel out into the
+# band. A chain or tree of buffers whose every other end lies in one region
+# joins that region before legalization.
+proc buffer_like {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT {incr inputs}
+      OUTPUT {incr outputs}
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc join_channel_groups {} {
+  set block [ord::get_db_block]
+  if {![llength [$block getRegions]]} {
+    return
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![buffer_like $inst]} {
+      continue
+    }
+    set seen [dict create $inst 1]
+    set queue [list $inst]
+    set cluster {}
+    set groups {}
+    set open 0
+    while {[llength $queue] && !$open} {
+      set current [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      lappend cluster $current
+      foreach iterm [$current getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 64} {
+          set open 1
+          break
+        }
+        foreach other [$net getITerms] {
+          set next [$other getInst]
+          if {[dict exists $seen $next]} {
+            continue
+          }
+          dict set seen $next 1
+          if {[[$next getMaster] isBlock]} {
+            continue
+          }
+          set group [$next getGroup]
+          if {$group ne "NULL"} {
+            lappend groups $group
+          } elseif {[buffer_like $next]} {
+            lappend queue $next
+          } else {
+            set open 1
+          }
+        }
+      }
+    }
+    set groups [lsort -unique $groups]
+    if {$open || [llength $groups] != 1} {
+      continue
+    }
+    foreach member $cluster {
+      if {[$member getGroup] eq "NULL"} {
+        [lindex $groups 0] addInst $member
+        incr joined
+      }
+    }
+  }
+
+  # The global placer can leave a cell of no region inside one, further
+  # from its edge than the legalizer reaches, so such a cell is lifted to
+  # the region's top first.
+  set lifted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $inst setLocation $x [$box yMax]
+          incr lifted
+        }
+      }
+    }
+  }
+  utl::info FLW 33 "$joined buffers joined the data channel regions, $lifted cells lifted out of them."
+}

@@ -149,6 +149,7 @@ foreach entry $srams {
     -buffer_name clkbuf_sram_$index
   incr index
 }
+join_channel_groups
 detailed_placement
 
 # CONSTRAINTS ON THE TREE
@@ -236,6 +237,7 @@ if {$level ne "itc_top"} {
   repair_hold 15
   repair_timing -setup -setup_margin 10
 }
+join_channel_groups
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -23,6 +23,9 @@ switch $step {
     }
 
     global_placement -timing_driven -density 0.60
+    if {[llength [info procs level_after_global_placement]]} {
+      level_after_global_placement
+    }
     estimate_parasitics -placement
     report_design_area
     write_db $out/3_1_global.odb
@@ -47,6 +50,7 @@ switch $step {
       repair_design -verbose
       repair_timing -setup -verbose
     }
+    join_channel_groups
     detailed_placement
     optimize_mirroring
     check_placement -verbose

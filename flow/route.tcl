@@ -16,6 +16,21 @@ switch $step {
     set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
     set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 
+    # The router drops a clock net's double-spacing rule when it overflows and
+    # then starts its iterations over, once for every such net. The rules are
+    # cleared ahead of it instead.
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+      }
+    }
+
+    # Settings of the level ahead of the router
+    set level_script $flow_dir/$level/route.tcl
+    if {[file exists $level_script]} {
+      source $level_script
+    }
+
     global_route -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
     estimate_parasitics -global_routing
 
@@ -30,6 +45,7 @@ switch $step {
     } else {
       repair_hold 10
     }
+    join_channel_groups
     detailed_placement
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_repair.rpt

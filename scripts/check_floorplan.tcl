@@ -22,6 +22,8 @@ set north_groups {
   {rt_clk rst_n}
 }
 set west_ports {test_mode scan_en scan_in scan_out bist_start bist_done bist_fail}
+set channel_ports {fill_data res_data}
+set slvt_limit 25.0
 
 # READ
 set platform $::env(PLATFORM_DIR)
@@ -99,6 +101,17 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 result utilization [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
   [format "%.2f%% of %.0f um2 (cells %.0f um2, macros %.0f um2), window %.0f%% to %.0f%%" \
     $utilization $core_area $cell_area $macro_area $utilization_low $utilization_high]
+
+# VT MIX
+set slvt 0
+foreach inst $cells {
+  if {[string match *_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {[llength $cells] ? 100.0 * $slvt / [llength $cells] : 100.0}]
+result slvt_share [expr {[llength $cells] && $slvt_share <= $slvt_limit}] \
+  [format "%d of %d cells SLVT (%.1f%%), limit %.0f%%" $slvt [llength $cells] $slvt_share $slvt_limit]
 
 # MACROS
 # Each macro is fixed inside the core, on the manufacturing grid, clear of
@@ -226,7 +239,7 @@ foreach bterm [$block getBTerms] {
   } elseif {$layer ne [dict get $pin_layers $side]} {
     lappend layers_bad "$name $layer"
   }
-  if {$side eq "north"} {
+  if {$side eq "north" && $base ni $channel_ports} {
     lappend north_order [list [$box xMin] $base]
   }
 }
@@ -256,7 +269,7 @@ foreach entry [lsort -integer -index 0 $north_order] {
   }
   set last [expr {max($last, $group)}]
 }
-result pin_order [expr {![llength $order_bad]}] "north groups west to east, out of order: [listing $order_bad]"
+result pin_order [expr {![llength $order_bad]}] "north groups west to east, fill and result data over their channels, out of order: [listing $order_bad]"
 
 # ROUTING LAYERS
 set top_layer [$tech findRoutingLayer [$block getMaxRoutingLayer]]
@@ -308,23 +321,61 @@ foreach flop $scan_flops {
   incr tied [dict get $tie_nets $net]
 }
 
+# A flop's QN can also feed functional logic through buffers, so a buffer
+# is followed only when its output reaches an SI pin or a scan_out port.
+proc chain_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB|DLL)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc reaches_chain {net depth} {
+  if {$depth > 32} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[base_name [$bterm getName]] eq "scan_out"} {
+      return 1
+    }
+  }
+  foreach output [chain_buffers $net] {
+    if {[reaches_chain [$output getNet] [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc next_stage {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDFH* $master] && $pin eq "SI"} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
       return [list flop [$inst findITerm QN]]
     }
-    if {[regexp {^(BUF|INV|HB|DLL)} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
-          return [list buffer $output]
-        }
-      }
+  }
+  foreach output [chain_buffers $net] {
+    if {[reaches_chain [$output getNet] 0]} {
+      return [list buffer $output]
     }
   }
   return {}

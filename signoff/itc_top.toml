@@ -84,10 +84,19 @@ name = ["hresetn"]
 modes = ["func", "bist"]
 input_ns = [0.0, 0.900]
 
+# scan_in takes a quarter of the period in func and bist. The banks' scan_in
+# pins lie up to 400 um from the ports and are clocked about 280 ps ahead of
+# the mean register arrival, and the banks' Liberty keeps a setup arc on them.
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "bist_done", "bist_fail"]
+name = ["scan_in*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.250]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_out*", "bist_done", "bist_fail"]
+modes = ["func", "bist"]
 output_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0

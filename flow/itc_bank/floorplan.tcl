@@ -80,32 +80,30 @@ foreach part $data_order {
 }
 
 # TAG CLUSTER
-# Two columns over the middle channel, pins facing a channel of their own,
-# midway between the data macros' address pins and the north input pins.
+# The four tag ways stand in one column in the pocket above the record
+# macro, pins facing east into the first channel, next to the command pins
+# at the west end of the north edge. The band above the data row is left
+# free of macros, because every wire between the channels and the north
+# pins turns horizontal there.
 set tag_width 14.63
 set tag_height 6.0
-set tag_channel [expr {$min_row + 2 * $macro_halo}]
-set middle [expr {$margin + $pair_width + $data_width + $channel / 2.0}]
-set band_low [expr {$margin + 84.0}]
-set band_high [expr {$margin + $core_height}]
-set tag_low [expr {$margin + [snap [expr {($band_low + $band_high) / 2.0 - $tag_height - $margin}] 2.16]}]
-set left [expr {$margin + [snap [expr {$middle - $tag_channel / 2.0 - $tag_width - $margin}] $site_width]}]
-set right [expr {$margin + [snap [expr {$middle + $tag_channel / 2.0 - $margin}] $site_width]}]
+set record [pick $data_macros record]
+set row_top [expr {$margin + 84.0}]
+set tag_x [snap_up $margin $site_width]
+set tag_low [expr {$row_top - 4 * $tag_height}]
+if {$tag_low < [[$record getBBox] yMax] / double($dbu) + 2 * $macro_halo} {
+  error "the tag column does not fit above the record macro"
+}
 set index 0
 foreach part $tag_order {
   set inst [pick $tag_macros $part]
-  set y [expr {$tag_low + ($index % 2) * $tag_height}]
-  if {$index < 2} {
-    place_macro_at $inst $left $y MY
-  } else {
-    place_macro_at $inst $right $y R0
-  }
+  place_macro_at $inst $tag_x [expr {$tag_low + $index * $tag_height}] MY
   incr index
 }
 
 # PINS
-# Functional pins on the north edge in the plan's group order, test pins on
-# the west edge above the record macro.
+# Functional pins on the north edge, test pins on the west edge above the
+# tag column.
 proc ports_of {names} {
   set found {}
   foreach name $names {
@@ -142,19 +140,113 @@ if {[llength $north] + [llength $west] != [llength [$block getBTerms]]} {
   error "[llength [$block getBTerms]] ports, [llength $north] north and [llength $west] west"
 }
 
-# M5 tracks run at 0.012 + k 0.048, M4 tracks alike in y.
+# NORTH PIN SLOTS
+# Below the data row top only M5 crosses a macro, so a data bit that enters
+# or leaves the bank far from its macro's channel runs across the band on
+# the horizontal layers. Each fill and result bit is therefore given the x
+# of the channel that its macros face, found through its logic cone, and
+# the other pins keep their place in the group order. Pins take the free
+# slot nearest their target, two M5 tracks apart.
 set track 0.048
 set offset 0.012
-set step [expr {($die_width - 2 * $margin) / [llength $north]}]
+set slot_pitch [expr {2 * $track}]
+set first_slot [expr {$offset + ceil(($margin - $offset) / $track) * $track}]
+set slot_count [expr {int(floor(($die_width - $margin - $first_slot) / $slot_pitch)) + 1}]
+
+proc facing_channel_x {inst} {
+  global channel
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    return [expr {[$box xMax] / double($dbu) + $channel / 2.0}]
+  }
+  return [expr {[$box xMin] / double($dbu) - $channel / 2.0}]
+}
+
+# Breadth-first through nets of small fanout, registers included, until the
+# first level that reaches a data macro.
+proc data_macros_near {bterm} {
+  global data_macros
+  set seen [dict create]
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set insts {}
+    foreach net $nets {
+      if {[llength [$net getITerms]] > 8 || [$net getSigType] in {CLOCK POWER GROUND}} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $seen $inst]} {
+          dict set seen $inst 1
+          lappend insts $inst
+        }
+      }
+    }
+    set found [lmap inst $insts {expr {$inst in $data_macros ? $inst : [continue]}}]
+    if {[llength $found]} {
+      return [lsort -unique $found]
+    }
+    set nets {}
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          lappend nets $net
+        }
+      }
+    }
+    set nets [lsort -unique $nets]
+  }
+  return {}
+}
+
+set even_step [expr {($die_width - 2 * $margin) / [llength $north]}]
+set data_pins {}
+set other_pins {}
 set index 0
 foreach name $north {
-  set x [expr {$offset + round(($margin + ($index + 0.5) * $step - $offset) / $track) * $track}]
-  place_pin -pin_name $name -layer M5 -location [list $x [expr {$die_height - 0.096}]] -pin_size {0.024 0.192} -force_to_die_boundary
+  set target [expr {$margin + ($index + 0.5) * $even_step}]
+  if {[regexp {^(fill_data|res_data)\[} $name]} {
+    set macros [data_macros_near [$block findBTerm $name]]
+    if {![llength $macros]} {
+      error "$name reaches no data macro"
+    }
+    set sum 0.0
+    foreach inst $macros {
+      set sum [expr {$sum + [facing_channel_x $inst]}]
+    }
+    lappend data_pins [list [expr {$sum / [llength $macros]}] $name]
+  } else {
+    lappend other_pins [list $target $name]
+  }
   incr index
 }
 
-set record [pick $data_macros record]
-set west_low [expr {[[$record getBBox] yMax] / double($dbu) + 2 * $macro_halo}]
+set taken [dict create]
+proc nearest_free_slot {target} {
+  upvar taken taken first_slot first_slot slot_pitch slot_pitch slot_count slot_count
+  set center [expr {int(round(($target - $first_slot) / $slot_pitch))}]
+  for {set distance 0} {$distance < $slot_count} {incr distance} {
+    foreach slot [list [expr {$center - $distance}] [expr {$center + $distance}]] {
+      if {$slot >= 0 && $slot < $slot_count && ![dict exists $taken $slot]} {
+        dict set taken $slot 1
+        return [expr {$first_slot + $slot * $slot_pitch}]
+      }
+    }
+  }
+  error "no free north pin slot"
+}
+
+foreach entry [concat $other_pins [lsort -real -index 0 $data_pins]] {
+  lassign $entry target name
+  set x [nearest_free_slot $target]
+  place_pin -pin_name $name -layer M5 -location [list $x [expr {$die_height - 0.096}]] -pin_size {0.024 0.192} -force_to_die_boundary
+}
+utl::info FLW 31 [format "%d fill and result pins placed over their channels, %d other north pins in group order." \
+  [llength $data_pins] [llength $other_pins]]
+
+set west_low [expr {$row_top + 2 * $macro_halo}]
 set west_high [expr {$die_height - $margin}]
 set step [expr {($west_high - $west_low) / [llength $west]}]
 set index 0

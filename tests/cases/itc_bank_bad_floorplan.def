@@ -12,7 +12,9 @@ ROW ROW_4 asap7sc7p5t 2160 3240 N DO 2000 BY 1 STEP 54 0 ;
 ROW ROW_5 asap7sc7p5t 2160 3510 FS DO 2000 BY 1 STEP 54 0 ;
 ROW ROW_6 asap7sc7p5t 2160 3780 N DO 2000 BY 1 STEP 54 0 ;
 ROW ROW_7 asap7sc7p5t 2160 4050 FS DO 2000 BY 1 STEP 54 0 ;
-COMPONENTS 3 ;
+COMPONENTS 5 ;
+- slvt_0 INVx1_ASAP7_75t_SL + PLACED ( 50000 100000 ) N ;
+- slvt_1 INVx1_ASAP7_75t_SL + PLACED ( 52000 100000 ) N ;
 - u_tags.g_way[0].u_sram.u_macro fakeram7_64x28 + FIXED ( 60000 60000 ) W ;
 - u_data.g_transform[0].u_sram.u_macro fakeram_256x128 + FIXED ( 20000 2160 ) N ;
 - u_data.g_transform[1].u_sram.u_macro fakeram_256x128 + PLACED ( 30000 2160 ) FN ;
