@@ -6,6 +6,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_DIR ?= constraints
 PYTHON_EXE ?= python3
 CLOCK_PERIOD := 1000
+ALLOW_OVERFLOW ?= 0
 
 # LEVELS
 # The top reads the bank's RTL for its ports only, but the parser still
@@ -41,7 +42,7 @@ endif
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BLOCK_DIR)/$(block)/$(block).lef \
   $(foreach corner,slow fast typ,$(BLOCK_DIR)/$(block)/$(block)_$(corner).lib))
 
-export LEVEL NUM_THREADS BUILD_DIR RTL_FILES PLATFORM_DIR SDC_DIR MACROS OTHER_MACROS BLACKBOXES CLOCK_PERIOD \
+export ALLOW_OVERFLOW LEVEL NUM_THREADS BUILD_DIR RTL_FILES PLATFORM_DIR SDC_DIR MACROS OTHER_MACROS BLACKBOXES CLOCK_PERIOD \
   BLOCKS BLOCK_DIR KEEP_NETS CORE_UTILIZATION SIGNAL_LAYERS CLOCK_LAYERS TIMING_REPAIR
 
 B := $(BUILD_DIR)
@@ -154,7 +155,7 @@ else
 endif
 
 $(SUMS)/grt: $(B)/4_cts.odb FORCE
-	$(call checksum,$< flow/route.tcl $(wildcard flow/$(LEVEL)/route.tcl) $(COMMON) $(MODE_SDCS) $(BLOCK_VIEWS),LEVEL SIGNAL_LAYERS CLOCK_LAYERS,openroad -version;)
+	$(call checksum,$< flow/route.tcl $(wildcard flow/$(LEVEL)/route.tcl) $(COMMON) $(MODE_SDCS) $(BLOCK_VIEWS),LEVEL SIGNAL_LAYERS CLOCK_LAYERS ALLOW_OVERFLOW,openroad -version;)
 
 $(B)/5_1_grt.odb: $(SUMS)/grt
 	$(call run,5_1_grt,ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
@@ -447,3 +448,45 @@ ir_split:
 	else \
 	  echo "the IR split check fails on tests/cases/ir_split_bad, as it must"; \
 	fi
+
+# SIGN-OFF
+# Both levels from the RTL to GDS, the bank's views from its routed database,
+# the command on each level whole, then the project's own checks. Every check
+# runs even when one before it fails, and the target fails at the end if any
+# did. The builds themselves stop the target when a stage fails.
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_CHECKS := signoff_itc_bank signoff_itc_top check_bank_final check_top \
+  clock_report_itc_bank clock_report_itc_top scan_sim_itc_bank scan_sim_itc_top \
+  reset_sim bench_targets_final flat_timing ir_split
+.PHONY: signoff signoff_builds $(SIGNOFF_CHECKS)
+
+signoff: signoff_builds
+	@status=0; failed=; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	if test $$status -eq 0; then echo "make signoff: every check passed"; else echo "make signoff: failed:$$failed"; fi; \
+	exit $$status
+
+signoff_builds:
+	$(MAKE) LEVEL=itc_bank gds
+	$(MAKE) bank_views VIEW_SOURCE=6_final
+	$(MAKE) LEVEL=itc_top gds
+
+signoff_itc_bank signoff_itc_top: signoff_%:
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(NUM_THREADS) > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	status=$$?; grep -E "^SIGNOFF" $(SIGNOFF_OUT)/$*.log; \
+	test $$status -eq 0 && grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$*.log
+
+check_bank_final:
+	CHECK_DB=build/itc_bank/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+clock_report_itc_bank clock_report_itc_top: clock_report_%:
+	$(MAKE) --no-print-directory LEVEL=$* clock_report CLOCK_SOURCE=6_final
+
+scan_sim_itc_bank scan_sim_itc_top: scan_sim_%:
+	$(MAKE) --no-print-directory LEVEL=$* scan_sim SCAN_SOURCE=6_final VIEW_SOURCE=6_final
+
+bench_targets_final:
+	$(MAKE) --no-print-directory bench_targets BENCH_LOGS=$(SIGNOFF_OUT)/itc_top/bench

@@ -6,7 +6,7 @@ Before design work the architecture plan was checked against the requirements by
 working concrete cases through it and recomputing its budgets. Each fault found is
 listed once below with its failing case, its severity, the fix now in the
 specification (the design specification and the interface specification) and the
-test or run that covers it. Rows R-1 to R-6 come from a second reading of the plan. Every finding was fixed,
+test or run that covers it. Rows R-1 to R-6 come from a second reading of the plan, and R-7 from the bank's routing. Every finding was fixed,
 except R-6, which the design already handled.
 The results of the covering runs are kept in the run records and in the note
 Protocol models.
@@ -154,3 +154,14 @@ Protocol models.
        request has been seen low for 16 cycles, and the AHB side ends the access
        when ``rt_up`` falls, so the held request is never performed again.
      - ``test=resets`` with a one-cycle reset during a BIST control write
+   * - R-7
+     - With the tag macros in the middle of the bank's band, M1 to M4 are blocked
+       across about half of the band's height there, and below the data row top no
+       horizontal layer crosses a macro. The bank's global routing did not
+       converge (17,231 overflow after five iterations).
+     - high
+     - The tag column moves to the pocket above the record macro, the channels
+       become placement regions for the cells of their own macros, and the fill
+       and result pins sit over their channels. The tag path to the far channel
+       grows by about 60 um.
+     - the bank's global routing and routed timing of the E3 to E4 paths (run R14)

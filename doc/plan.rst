@@ -597,11 +597,29 @@ The flow sizes the outline from the synthesized area at the same utilization, so
 these figures are corrected by the first synthesis. The data macros stand in a row
 along the south edge, in three pairs whose pin edges face a shared logic channel of
 at least 14 um, so that the rows there get taps. The row is 3 x (2 x 16.72 + 14) =
-142 um wide and 84 um tall. The tag macros, the pending table and the replay queue sit
-above it near the middle, close to both the input register and the data macros'
-address pins. Functional pins are on the north long edge and test pins on the west
-short edge. The north edge carries about 1,310 functional pins. On M5 alone they would
-take about 35% of its 3,770 tracks along 181 um.
+142 um wide and 84 um tall. The record macro is half as tall as the others, and the
+four tag macros stand in one column in the pocket above it, pins facing east, next to
+the command pins at the west end of the north edge. Functional pins are on the north
+long edge and test pins on the west short edge, above the tag column. The north edge
+carries about 1,310 functional pins. On M5 alone they would take about 35% of its
+3,770 tracks along 181 um.
+
+Below the top of the data row only M5 crosses a macro, and M5 runs north and south,
+so nothing can pass from one channel to another under the row top. The band above the
+row (about 33 um) carries every horizontal wire of the bank. We keep it free of
+macros, and the placement keeps every net that reaches below the row top within one
+channel:
+
+* each channel is an exclusive placement region that holds exactly the cells wired to
+  its own two macros (collar multiplexers, compare taps, result register bits);
+* a net with sinks in several channels gets one buffer at the mouth of each channel,
+  so that it is joined in the band;
+* each fill and result data pin sits on the north edge over the channel of the macros
+  that it reaches, so these wires mostly run straight up and down. The other groups
+  keep the order of the port list.
+
+An earlier floorplan had the tag column in the middle of the band, and its global
+routing did not converge (see the run records, bank routing).
 
 Die
 ---
@@ -645,9 +663,14 @@ because its width carries the command and result buses.
 Lookup port 0 sits on the lower part of the notch's left edge and port 1 on the left
 part of its bottom edge, so both meet at the notch's inner corner (x 347, y 198.5).
 Their ingress registers, retry queues, response multiplexers and E6 registers are
-placed at that corner, with the scheduler, predictor and sequencer beside them. The L2
-pins are on the bottom edge under ``u_bank2`` and run up over it on M7. The swap, AHB,
-clock, reset and test pins are on the left edge within the band.
+placed at that corner, with the scheduler, predictor logic and sequencer beside them.
+The two predictor macros stand in one column beside ``u_bank0``, from the height of its
+south edge up, with their pins facing the notch's left edge 12 um away. Their
+obstructions cover M1 to M4, and in the band they would block the result and fill
+wires of every bank on their way to the corner. The L2 pins are on the bottom edge
+under ``u_bank2`` and run up over it on M7. Each L2 input drives one buffer that is
+placed with the sequencer's logic, so that no repair buffer lands over the bank. The
+swap, AHB, clock, reset and test pins are on the left edge within the band.
 
 From each bank's north edge to the inner corner is about 290 um for ``u_bank0``,
 325 um for ``u_bank1``, 130 um for ``u_bank2`` and 210 um for ``u_bank3``. These runs

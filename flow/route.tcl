@@ -26,12 +26,28 @@ switch $step {
     }
 
     # Settings of the level ahead of the router
+    set congestion_iterations 50
     set level_script $flow_dir/$level/route.tcl
     if {[file exists $level_script]} {
       source $level_script
     }
 
-    global_route -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
+    # Detailed routing starts only without overflow. ALLOW_OVERFLOW=1 lets a
+    # run go on with what is left, which the log then states.
+    global_route -allow_congestion -congestion_iterations $congestion_iterations \
+      -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
+    set overflow 0
+    if {[file exists $out/5_1_grt_congestion.rpt]} {
+      set handle [open $out/5_1_grt_congestion.rpt]
+      foreach {- value} [regexp -all -inline {overflow:([0-9]+)} [read $handle]] {
+        incr overflow $value
+      }
+      close $handle
+    }
+    if {$overflow && !([info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW))} {
+      error "global routing left $overflow gcell overflow"
+    }
+    utl::info FLW 35 "Global routing left $overflow gcell overflow."
     estimate_parasitics -global_routing
 
     # REPAIR
@@ -48,7 +64,7 @@ switch $step {
     join_channel_groups
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_repair.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/5_1_grt_congestion_repair.rpt
 
     # ANTENNAS
     # The technology LEF has no antenna rules, so this finds nothing unless

@@ -247,3 +247,72 @@ The bank's views in the route build folder were written from the tree
 database (``VIEW_SOURCE=4_cts``), only so that the top's placement could
 start. Their insertion delay (232 ps late and 157 ps early at the slow
 corner) is not that of a routed tree.
+
+Tag column, channel regions and data pins over the channels (R14)
+-----------------------------------------------------------------
+
+Two more causes showed up once the congestion report was binned by region
+and the nets over the macros were listed by driver and sink.
+
+* The four tag macros stood in two columns in the middle of the band (x 67.7
+  to 115.3 um, y 95 to 107 um). Their obstructions take M1 to M4, so every
+  horizontal wire between the west and east halves of the band had to pass
+  through about 17 um of the band's 33 um there. About 1,500 of the overflow
+  sat on the tag macros themselves.
+* The fill and result data pins were spread along the north edge in the port
+  list's order, so ``fill_data`` came in at x 11 to 72 um and ``res_data``
+  left at x 80 to 176 um, far from the channels of most of their macros. The
+  placer then put the root fill register in the first channel, 100 um from
+  the root macros, and at x = 60 um about 1,190 nets crossed the band, 314 of
+  them with every pin below the row top:
+
+  ::
+
+     _01618_: u_data.root_q[0]/QN (39,47)  _21562_/A (83,47)  -> place2785 -> root[0] wd_in[0] (138,41)
+
+The fixes, each judged by a placement and a global-route probe with three
+congestion iterations on the placed database (no clock tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Nets below the row top in two channels
+     - Overflow
+     - WNS placed (ps)
+   * - As built (R12 floorplan)
+     - not counted
+     - 22,403
+     - +28.1 (R04)
+   * - Data pins over their channels
+     - 511
+     - 17,997
+     - +24.7
+   * - Channel regions only
+     - not counted
+     - 28,538
+     - -223.9
+   * - Both
+     - 50
+     - 13,198
+     - -344.6
+   * - Both, pocket above the record in its channel's region, buffers at the channel mouths, timing repair at placement
+     - 0
+     - 8,717
+     - +16.0
+   * - As above, tag column in the pocket above the record
+     - 0
+     - 727
+     - +7.0
+
+The regions alone cost timing because the band lost room to the channels and
+the placer spread the replay queue over the whole width. With timing repair
+at placement, which the bank had left to the tree stage until now, the slack
+came back. The last row is the floorplan now in the flow: the tag column
+stands in the pocket above the record macro, pins facing east, and the test
+pins sit on the west edge above it. The band holds no macro.
+
+On the tree database the router still restarted its iterations each time it
+dropped a clock net's double-spacing rule (GRT-0273), so the rules are now
+cleared before global routing. The stock 50 iterations ended at 41 gcells of
+overflow, and 100 at 19.

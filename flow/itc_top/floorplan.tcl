@@ -154,27 +154,33 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
 }
 
 # PREDICTOR
-# Both macros stand in one column west of the inner corner, mirrored so that
-# their pins face it. The corner itself is left to the E0 and E6 registers,
-# the ingress and response muxes and the hold buffers on the macro inputs.
+# Both macros stand in one column beside u_bank0, from the height of its
+# south edge up, mirrored so that their pins face the notch's left edge.
+# Their obstructions cover M1 to M4, so they are kept out of the band, where
+# the result and fill wires of every bank run to the inner corner. Above
+# u_bank0's south edge no bank traffic runs. The strip between the column
+# and the notch holds the hold buffers on the macro pins and leaves a way
+# down for the upper lookup 0 pins.
 set predictors [insts_of fakeregfile_64x64]
 if {[llength $predictors] != 2} {
   error "expected 2 predictor macros, found [llength $predictors]"
 }
-set corner_reserve 40.0
+set notch_reserve 12.0
 
 set predictor_master [[lindex $predictors 0] getMaster]
 set predictor_width [expr {[$predictor_master getWidth] / double($dbu)}]
-set predictor_height [expr {[$predictor_master getHeight] / double($dbu)}]
-set predictor_x [expr {$core_notch_x - $corner_reserve - $predictor_width}]
-set predictor_top $core_notch_y
+set predictor_x [expr {$core_notch_x - $notch_reserve - $predictor_width}]
+set predictor_bottom [expr {$upper_bottom + $macro_halo}]
 foreach inst $predictors {
-  place_at $inst $predictor_x [expr {$predictor_top - $predictor_height - $snap_margin}] MY
-  set predictor_top [expr {[lindex [box_of $inst] 1] - 2 * $macro_halo}]
+  place_at $inst $predictor_x [expr {$predictor_bottom + $snap_margin}] MY
+  set predictor_bottom [expr {[lindex [box_of $inst] 3] + 2 * $macro_halo}]
 }
-if {$predictor_top < $row_top} {
-  error "predictor column runs into the bank row"
+if {$predictor_x - $macro_halo < $upper_right + $macro_halo || $predictor_bottom - $macro_halo > $core_top} {
+  error "predictor column does not fit beside u_bank0"
 }
+lassign [box_of [lindex $predictors 0]] - predictor_low predictor_right -
+utl::info FLW 15 [format "Predictor column from %.2f um up, pins at x %.2f um, %.1f um from the inner corner." \
+  $predictor_low $predictor_right [expr {abs($notch_x - $predictor_right) + abs($predictor_low - $notch_y)}]]
 
 # PINS
 proc ports_of {names} {

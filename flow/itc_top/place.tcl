@@ -82,3 +82,92 @@ foreach bank {0 1 2 3} {
   utl::info FLW 30 [format "bank_rst_n\[%d\] fixed at %.3f %.3f, %.2f um from u_bank%d/rst_n." \
     $bank [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double($distance) / $dbu}] $bank]
 }
+
+# SCAN ENABLE PORT
+# Detailed placement repairs slew and capacitance before it reads the
+# constraints, when an input port without a driving cell counts as ideal,
+# and every later repair sees scan_en held constant by case analysis. A
+# buffer at the port gives that first repair a driver to build the tree
+# from. insert_buffer is given a buffer name, without which it crashes, and
+# adds a number to both names, so they are set again.
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_port_buffer -net_name scan_en_tree
+set scan_enable_loads [[[$block findBTerm scan_en] getNet] getITerms]
+if {[llength $scan_enable_loads] != 1} {
+  error "scan_en drives [llength $scan_enable_loads] pins after its port buffer, not 1"
+}
+set scan_enable_buffer [[lindex $scan_enable_loads 0] getInst]
+$scan_enable_buffer rename scan_en_port_buffer
+set scan_enable_tree [[$scan_enable_buffer findITerm Y] getNet]
+$scan_enable_tree rename scan_en_tree
+utl::info FLW 38 "scan_en drives [llength [$scan_enable_tree getITerms]] pins through scan_en_port_buffer."
+
+# L2 PORT BUFFERS
+# The L2 pins under u_bank2 are about 120 um from the nearest row, and a
+# buffer that repair puts on a port net lands over the bank, where the
+# legalizer either fails or moves it out to a channel. Every L2 input
+# drives one buffer, which is placed with the rest of the logic, and the
+# net between them is kept from repair. Hold repair then works on the
+# buffer's output.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match l2_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  set buffer [odb::dbInst_create $block $port_buffer_master l2_port_buffer_$port_buffers]
+  set buffered_net [odb::dbNet_create $block l2_port_net_$port_buffers]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered_net
+  $port_net setDoNotTouch 1
+  incr port_buffers
+}
+utl::info FLW 37 "$port_buffers L2 inputs buffered at their ports."
+
+# CELLS OVER THE BANKS
+# The L2 pins pull their logic down over u_bank2, and the placer leaves a
+# few hundred cells over the banks' outlines, some further from a row than
+# the legalizer reaches (500 sites, 100 rows). Every cell left over a bank
+# is lifted to the first row past the halo on the bank's north edge, which
+# faces the band. Moving a group to the nearest channel instead splits it
+# between the two channels and leaves nets across the bank.
+proc level_after_global_placement {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set banks {}
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "itc_bank"} {
+      lappend banks $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend cells $inst
+    }
+  }
+
+  foreach bank $banks {
+    set box [$bank getBBox]
+    set count 0
+    foreach inst $cells {
+      set cell [$inst getBBox]
+      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+      if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] - $halo || $y >= [$box yMax]} {
+        continue
+      }
+      if {[$bank getOrient] eq "MX"} {
+        $inst setLocation [$cell xMin] [expr {[$box yMin] - $halo - [$cell getDY]}]
+      } else {
+        $inst setLocation [$cell xMin] [expr {[$box yMax] + $halo}]
+      }
+      incr count
+    }
+    utl::info FLW 36 "$count cells lifted off [$bank getName] to its north edge."
+  }
+}
