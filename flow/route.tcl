@@ -27,6 +27,7 @@ switch $step {
 
     # Settings of the level ahead of the router
     set congestion_iterations 50
+    set route_repair 1
     set level_script $flow_dir/$level/route.tcl
     if {[file exists $level_script]} {
       source $level_script
@@ -53,18 +54,20 @@ switch $step {
     # REPAIR
     # Only what the routed wires newly break. Hold is kept in every mode, as
     # in the tree stage.
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 10
-    if {$level eq "itc_top"} {
-      repair_hold 10 {func bist}
-    } else {
-      repair_hold 10
+    if {$route_repair} {
+      global_route -start_incremental
+      repair_design
+      repair_timing -setup -setup_margin 10
+      if {$level eq "itc_top"} {
+        repair_hold 10 {func bist}
+      } else {
+        repair_hold 10
+      }
+      join_channel_groups
+      detailed_placement
+      check_placement -verbose
+      global_route -end_incremental -allow_congestion -congestion_report_file $out/5_1_grt_congestion_repair.rpt
     }
-    join_channel_groups
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental -allow_congestion -congestion_report_file $out/5_1_grt_congestion_repair.rpt
 
     # ANTENNAS
     # The technology LEF has no antenna rules, so this finds nothing unless
