@@ -70,9 +70,10 @@ switch $step {
     }
 
     # ANTENNAS
-    # The technology LEF has no antenna rules, so this finds nothing unless
-    # the rules change.
-    repair_antennas
+    # The technology LEF has no antenna rules and the platform no diode, so
+    # the check finds nothing unless the rules change. repair_antennas is
+    # left out, because without a diode it drops the global routes
+    # (EST-0005 on the estimate after it).
     check_antennas
 
     estimate_parasitics -global_routing
@@ -91,9 +92,8 @@ switch $step {
   detail {
     read_db $out/5_1_grt.odb
 
-    lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
-    detailed_route -output_drc $out/5_2_route_drc.rpt -verbose 1 \
-      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    detailed_route -output_drc $out/5_2_route_drc.rpt -verbose 1
     check_antennas
 
     # The router's own count of what is left.

@@ -312,7 +312,44 @@ came back. The last row is the floorplan now in the flow: the tag column
 stands in the pocket above the record macro, pins facing east, and the test
 pins sit on the west edge above it. The band holds no macro.
 
-On the tree database the router still restarted its iterations each time it
-dropped a clock net's double-spacing rule (GRT-0273), so the rules are now
-cleared before global routing. The stock 50 iterations ended at 41 gcells of
-overflow, and 100 at 19.
+Global routing of the tree database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage gave +24.1 ps of setup and +28.7 ps of hold at the slow corner,
+and +13.9 ps of hold at the fast one (placement parasitics), with 26,917 cells
+(3,780 um2, 3,603 HB hold cells).
+
+The router restarted its iterations each time it dropped a clock net's
+double-spacing rule (GRT-0273). Clearing the rules before the router did not
+stop that: the messages still came at the end of each round, once for a gated
+clock net at a time. The figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Congestion iterations
+     - Overflow left
+     - Time
+   * - 50, with two restarts
+     - 41 (total over layers)
+     - about 30 minutes
+   * - 100
+     - 19 gcells
+     - 18 minutes
+   * - 40 (kept)
+     - 74 gcells
+     - 10 minutes
+
+What is left sits in the band above the middle channel (x 80 to 120 um, y 80
+to 120 um). The stage now routes with congestion allowed, states the overflow
+and stops on it unless ``ALLOW_OVERFLOW=1``, which R14 used to go on to
+detailed routing.
+
+The repair after global routing ran its incremental routing with the same
+restarts, 50 iterations for every gated clock net, and was stopped after more
+than half an hour. The bank skips that repair (``flow/itc_bank/route.tcl``),
+which leaves the tree stage's slack to the final reports. Two more faults of
+the stage came out on the way: ``repair_antennas`` without a diode in the
+platform dropped the global routes (EST-0005 on the estimate after it), so
+only ``check_antennas`` runs, and ``detailed_route`` no longer takes its layer
+flags (DRT-0509), so the layers are set by ``set_routing_layers``.

@@ -177,3 +177,27 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - 69,644
      - 9,370 (after the tree)
      - `R11 and R13 <top_route.rst>`_
+   * - R14
+     - 871c1cb to the routing commits after it
+     - itc_bank
+     - clock tree, global route with 74 gcells of overflow, detailed routing
+     - +24.1 / +24.1 (tree, estimated)
+     - 0
+     - +13.9 (fast, estimated)
+     - 74 gcells (40 iterations)
+     - see record
+     - 26,917 (after the tree)
+     - 3,780 (after the tree)
+     - `R14 <bank_route.rst>`_
+   * - R15
+     - 1b9ae4c
+     - itc_top
+     - clock tree with hold, global route (interim views of R14)
+     - +9.9 / +9.9 (tree, estimated)
+     - 0
+     - +6.2 (fast, estimated)
+     - 33 (placement probe, 10 iterations)
+     - not run
+     - 59,353 (after the tree)
+     - 9,085 (after the tree)
+     - `R11, R13 and R15 <top_route.rst>`_

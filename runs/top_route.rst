@@ -294,3 +294,62 @@ Open at the top, besides routing:
   bist, which need the constraint change above;
 * the unbuffered ``scan_en`` net (11,677 pins);
 * every figure rests on the interim bank views and on placement parasitics.
+
+Predictor column, scan enable and L2 port buffers (R15)
+-------------------------------------------------------
+
+A binned congestion map of R13 put most of the overflow at x 280 to 320 um, where
+the two predictor macros stood in the band (x 296 to 305, y 135.7 to 196). Their
+obstructions cover M1 to M4, so every result and fill wire from the west passed
+them through a 10 um gap above ``u_bank2`` or on M6 alone. The bank edges were
+not the cause: their overflow cleared once the column was gone from a probe.
+
+* The predictor macros now stand in one column beside ``u_bank0``, from the
+  height of its south edge up, pins facing the notch's left edge 12 um away.
+* ``scan_en`` had no buffer tree, because the first electrical repair runs
+  before the constraints are read, when an input port without a driving cell
+  is ideal, and later repairs see it held constant. A buffer at the port now
+  gives that repair a driver (177 buffers in the tree).
+* The L2 pins under ``u_bank2`` pulled their logic over the bank, and the
+  legalizer failed on flops up to 47 um inside its outline (DPL-0036). Each
+  L2 input now drives one port buffer, and cells left over a bank after global
+  placement are lifted to its north edge.
+* The func and bist budget of the ``scan_in`` ports is 250 ps instead of 500
+  ps. The banks' ``scan_in`` pins lie up to 400 um from the ports and are
+  clocked about 280 ps ahead of the mean register arrival.
+
+Global-route probes on the placed database, clock NDRs cleared, 5 congestion
+iterations, R13's bank views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Overflow
+     - WNS / TNS placed (ps)
+   * - R13 scripts
+     - 4,637 (M2 1,140, M4 1,697, M6 1,364)
+     - +1.6 / 0, ``scan_en`` unbuffered
+   * - Predictor beside ``u_bank0``, port buffers, cells lifted
+     - 77 (33 with 10 iterations, all at the inner corner)
+     - -9.3 / -9.3 on ``scan_out[37]``
+
+R15 then placed the top again with these scripts against interim views of the
+R14 bank (written from its tree database, ``build/interim``), which carry the
+new pin order, and built its tree with hold repaired in every mode. The figures
+below rest on those interim views and the typical-only SRAM views, so they are
+estimates:
+
+::
+
+   func  slow setup WNS   9.9 TNS 0.0 hold WNS 20.0 TNS 0.0
+   func  fast setup WNS 125.7 TNS 0.0 hold WNS  6.2 TNS 0.0
+   bist  slow setup WNS   9.9 TNS 0.0 hold WNS 20.0 TNS 0.0
+   bist  fast setup WNS 125.7 TNS 0.0 hold WNS  6.2 TNS 0.0
+   shift slow setup WNS 387.2 TNS 0.0 hold WNS 28.5 TNS 0.0
+   shift fast setup WNS 425.3 TNS 0.0 hold WNS 15.0 TNS 0.0
+
+Placement took 237 s and 241 s, the tree 430 s and the two hold sessions 563 s
+and 121 s. The tree database holds 59,353 cells without taps (9,085 um2),
+10,318 of them HB hold cells. ``make check_top`` passed every item on the
+probe placement of this floorplan (channels 11.958 um, SLVT 1.1%).

@@ -9,15 +9,18 @@ prefetch predictor, the AHB-Lite register port and the test controller. It is bu
 ASAP7 for `rt_clk` at 1.0 GHz at SS (0.63 V, 100 C), with 42 SRAMs behind BIST collars,
 full scan and an L-shaped outline that wraps the core's box-test unit.
 
-![itc_top after placement, the four banks in blue (run R09)](runs/itc_top_place.png)
+![itc_top after placement, the four banks and the predictor column in blue (run R15)](runs/itc_top_place.png)
 
 The design is **not signed off**. Both levels are placed with their scan chains
-stitched and meet setup at placement, and the bank has its clock tree. The bank's
-global routing does not converge: below the top of its data-macro row only M5 can
-cross the macros, and the row's shared nets overflow there (runs R10 and R12). So
-routing, GDS, the hand-off views from routed databases, flat timing and the whole
-sign-off run are still ahead. The top's clock tree is built on interim bank views, and its
-global routing does not converge either (R13).
+stitched, and both have clock trees that meet setup and hold in every mode. The bank's
+floorplan was reworked for routing (run R14): its tag column stands beside the record
+macro, so that the band above the data row holds no macro, each data channel holds only
+the cells of its own macros, and the fill and result pins sit over their channels. Its
+global routing then fell from 17,231 overflow to 74 gcells, and the bank went on to
+detailed routing with that overflow allowed. The top's predictor column moved out of
+the band beside `u_bank0` (run R15), and its tree, on interim views of that bank, meets
+setup and hold in every mode. The top is not routed yet, so its GDS, flat timing and the
+whole sign-off run of both levels are still ahead.
 
 ## Targets and results
 
@@ -33,20 +36,20 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | BIST on all 42 macros | all pass within 20,000 `rt_clk` cycles | all pass in 5,189 cycles | bench `test=bist` |
 | Bank setup at placement, func and bist | WNS no worse than -50 ps | +28.1 ps | R04 |
 | Top setup at placement, func and bist | WNS no worse than -50 ps | +2.4 ps, TNS 0 | R09 |
-| Bank outline and utilization | 1.5:1 at 53% | 182.25 x 121.5 um, 53.5% | R04, `scripts/check_floorplan.tcl` |
+| Bank outline and utilization | 1.5:1 at 53% | 183.06 x 122.04 um, 54.2% placed, 56.4% after the tree | R14, `scripts/check_floorplan.tcl` |
 | Top outline | L in 578 x 361 um, notch 40% x 45% kept free | passes | R09, `make check_top` |
 | Channels between banks | at most 12 um | 11.958 um | R09, `make check_top` |
-| Scan chains | 8 per bank, 6 at the top, within 5% | 8 of 505 or 506 (0.2%), 6 of 1,928 or 1,929 (0.05%) | R04, R09 |
-| SLVT share | at most 25% of cells | bank 0.1%, top 0.9% | R04, R09 |
+| Scan chains | 8 per bank, 6 at the top, within 5% | 8 of 537 or 538 (0.2%), 6 of 1,928 or 1,929 (0.05%) | R14, R15 |
+| SLVT share | at most 25% of cells | bank 0.2%, top 1.1% | R14, R15 placement, `scripts/check_floorplan.tcl` |
 | Bank cells | 21,000 planned (corrected from 23,000) | 20,221 at synthesis, 20,950 placed | R04 |
 | Top cells | 40,000 planned (corrected from 16,000) | 41,047 at synthesis, 47,562 placed | R09 |
 | Mutants caught | at least 85% | 100% of the main draw (90% by the main bench alone), 85% of the control draw | `signoff run --only mutants` on e6c68e0 |
 | Coverage, lines and branches | at least 90% | 98.8% and 98.4% | `signoff run --only coverage` on 9e4ead8 |
 | Gate simulation, top's synthesized netlist | every run from three random starts and all ones | 11 of 11 pass | `signoff run --only gatesim` on b555ba8 (final netlist not built) |
-| Bank clock tree at SS and FF, func and bist | setup and hold met | setup +11.5 ps, hold +12.7 ps (estimated, placement parasitics) | R12 |
-| Bank global routing | no overflow | 17,231 (open) | R12 |
-| Top clock tree, func and bist at SS | setup met | -80.6 ps on 13 scan paths into the banks (estimated, interim bank views) | R13 |
-| Top global routing | no overflow | 138,538 before congestion iterations (open) | R13 |
+| Bank clock tree at SS and FF, func and bist | setup and hold met | setup +24.1 ps, hold +13.9 ps (estimated, placement parasitics) | R14 |
+| Bank global routing | no overflow | 74 gcells after 40 iterations, 19 after 100 (open) | R14 |
+| Top clock tree, every mode at SS and FF | setup and hold met | setup +9.9 ps, hold +6.2 ps at FF (estimated, interim bank views) | R15 |
+| Top global routing | no overflow | 33 after 10 iterations on a placement probe (open) | R15 |
 | Detailed routing, DRC, LVS, IR drop, flat timing | as in the limits | not run yet | |
 
 The four-state reset simulation in Icarus passes: no control output of the top is
@@ -68,6 +71,7 @@ document).
 | `make cts`, `make route`, `make final`, `make gds` | clock tree, global and detailed routing, fill and extraction, GDS of a level |
 | `make scan_sim`, `make clock_report` | the scan shift simulation and the skew and insertion delay of a level |
 | `make model`, `make model_bad` | the Murphi protocol models and their seeded faults (outside CI) |
+| `make signoff` | both levels from the RTL to GDS, the bank's views from its routed database, `signoff run` on each level and the project's own checks (not yet run) |
 | `bash .ci/run` | the landing checks |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a link to a
@@ -92,16 +96,13 @@ The routing misses stand in `signoff/pending` with their figures.
 - The BIST failure path is checked by a separate fault bench (`test=bist_faults`),
   which binds stuck cells into the SRAM models. Sign-off counts it for coverage and
   mutants but not at a release.
-- The bank's global routing leaves 17,231 overflow (R12). The nets that reach every
-  macro of the data row (BIST controls, address and enables) are buffered along trees
-  that cross the macros below the row top, where M1 to M4 are blocked. A corridor
-  under the row or one register of these nets per channel is the next step.
-- The top's global routing does not converge either (138,538 overflow before any
-  congestion iteration, R13, on interim bank views). The wires that leave the bottom
-  banks' north pins, all on M5, turn horizontal in one strip along their edges. Its
-  clock tree is built with hold repaired in every mode, and 13 setup misses (-80.6 ps)
-  remain from the `scan_in` ports to the banks' `scan_in` pins, which the bank's
-  Liberty view times in func because it is written without case analysis.
+- The bank's global routing leaves 74 gcells of overflow after 40 iterations (R14), in
+  the band above its middle channel, and the bank skips the repair after global
+  routing, because the incremental router restarted its iterations for every gated
+  clock net. Both stand in `signoff/pending`.
+- The top's global routing is not yet clean: a probe left 33 overflow at the notch's
+  inner corner, where both lookup pin rows start (R15). The top's tree rests on interim
+  bank views written from the bank's tree database.
 - Detailed routing, fill, GDS, extraction, the hand-off views from routed databases,
   flat timing across both levels (`make flat_timing`, written but not yet run), the IR
   split (`make ir_split`) and the whole sign-off run at both levels have not run.
