@@ -6,9 +6,10 @@ read_db $out/5_2_route.odb
 read_corner_libraries {slow fast}
 
 # FILL
-# Plain fillers only. Decaps placed after routing can break spacing to the
+# Plain fillers only, in both Vt flavors, since a gap beside an SLVT cell
+# takes an SLVT filler. Decaps placed after routing can break spacing to the
 # wires, and every row must be filled for the DRC deck.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

@@ -340,7 +340,9 @@ clock net at a time. The figures:
      - 74 gcells
      - 10 minutes
 
-What is left sits in the band above the middle channel (x 80 to 120 um, y 80
+These times were taken while stopped router sessions of earlier attempts
+still ran on the same cores (found and ended later), so they are longer than
+the stage needs. What is left sits in the band above the middle channel (x 80 to 120 um, y 80
 to 120 um). The stage now routes with congestion allowed, states the overflow
 and stops on it unless ``ALLOW_OVERFLOW=1``, which R14 used to go on to
 detailed routing.
@@ -353,3 +355,50 @@ the stage came out on the way: ``repair_antennas`` without a diode in the
 platform dropped the global routes (EST-0005 on the estimate after it), so
 only ``check_antennas`` runs, and ``detailed_route`` no longer takes its layer
 flags (DRT-0509), so the layers are set by ``set_routing_layers``.
+
+Detailed routing and the final reports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing ran directly with ``openroad`` on the global-route database,
+since ``make`` would have redone global routing for the changed route script.
+It took 45 minutes on 12 threads:
+
+::
+
+   iteration   0      1      2     3    ...   57
+   violations  17,497 3,581  457   47        5
+
+The five left are four M4 spacing errors and one short at the tag column's
+pin edge (x 16.75 um), where ``rdata[0]`` of one tag macro lies against the
+obstruction of the macro below it. The four tags are stacked without a gap,
+so the next floorplan leaves a row between them.
+
+The final stage (fill, extraction, reports at SS and FF with the extracted
+SPEF) first stopped on DPL-0050, because a gap beside an SLVT cell takes an
+SLVT filler; both flavors are now placed. Its timing:
+
+::
+
+   func slow setup WNS -522.3 TNS -23504.2 hold WNS 12.9 TNS 0.0
+   func fast setup WNS -184.7 TNS -854.0 hold WNS -9.0 TNS -129.9
+   bist slow setup WNS -684.5 TNS -43091.4 hold WNS 12.9 TNS 0.0
+   bist fast setup WNS -316.5 TNS -3617.0 hold WNS -9.0 TNS -129.8
+
+The worst paths end on result register bits of the middle channel (for
+example ``res_data[218]``), behind an AND2 whose routed output carries 64 to
+71 fF and reaches the register with 1.2 to 1.4 ns of slew:
+
+::
+
+     1   64.5  399.3   95.7 1267.2 ^ _24116_/Y (AND2x2_ASAP7_75t_L)
+              1200.4  398.6 1665.8 ^ res_data[218]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+
+These nets run through the band above the middle channel, where the global
+routing overflow was left, and no repair followed the routing. The tree stage
+had read +24.1 ps on placement parasitics. The next steps are an ECO stage on
+the routed database (``repair_design`` and ``repair_timing`` with incremental
+routing and the spacing rules cleared), and finding why cells of the middle
+channel's result path end up far from their registers: cells that the global
+placer leaves inside a channel region are lifted to its top edge after
+electrical repair, so their new wires are never repaired at placement. GDS,
+views from this database and the sign-off run were not made.

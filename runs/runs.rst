@@ -180,12 +180,12 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
    * - R14
      - 871c1cb to the routing commits after it
      - itc_bank
-     - clock tree, global route with 74 gcells of overflow, detailed routing
-     - +24.1 / +24.1 (tree, estimated)
-     - 0
-     - +13.9 (fast, estimated)
+     - routed and extracted, no GDS
+     - -522.3 / -684.5 (extracted, estimated; tree +24.1)
+     - -23,504 / -43,091
+     - -9.0 (fast, estimated)
      - 74 gcells (40 iterations)
-     - see record
+     - 5 (router)
      - 26,917 (after the tree)
      - 3,780 (after the tree)
      - `R14 <bank_route.rst>`_

@@ -16,8 +16,10 @@ stitched, and both have clock trees that meet setup and hold in every mode. The 
 floorplan was reworked for routing (run R14): its tag column stands beside the record
 macro, so that the band above the data row holds no macro, each data channel holds only
 the cells of its own macros, and the fill and result pins sit over their channels. Its
-global routing then fell from 17,231 overflow to 74 gcells, and the bank went on to
-detailed routing with that overflow allowed. The top's predictor column moved out of
+global routing then fell from 17,231 overflow to 74 gcells, and the bank was routed
+with that overflow allowed, leaving 5 router violations. Its extracted timing misses
+setup by up to 684.5 ps on result-register paths through the leftover overflow, since
+no repair has followed routing yet. The top's predictor column moved out of
 the band beside `u_bank0` (run R15), and its tree, on interim views of that bank, meets
 setup and hold in every mode. The top is not routed yet, so its GDS, flat timing and the
 whole sign-off run of both levels are still ahead.
@@ -48,6 +50,7 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Gate simulation, top's synthesized netlist | every run from three random starts and all ones | 11 of 11 pass | `signoff run --only gatesim` on b555ba8 (final netlist not built) |
 | Bank clock tree at SS and FF, func and bist | setup and hold met | setup +24.1 ps, hold +13.9 ps (estimated, placement parasitics) | R14 |
 | Bank global routing | no overflow | 74 gcells after 40 iterations, 19 after 100 (open) | R14 |
+| Bank detailed routing and extracted timing | no violation, setup and hold met | 5 router violations; setup -522.3 ps func, -684.5 ps bist at SS, hold -9.0 ps at FF (estimated, open) | R14 |
 | Top clock tree, every mode at SS and FF | setup and hold met | setup +9.9 ps, hold +6.2 ps at FF (estimated, interim bank views) | R15 |
 | Top global routing | no overflow | 33 after 10 iterations on a placement probe (open) | R15 |
 | Detailed routing, DRC, LVS, IR drop, flat timing | as in the limits | not run yet | |
