@@ -16,7 +16,9 @@ switch $step {
     set_dont_use $dont_use
     check_constrained $out/3_1_check_setup.txt
 
-    # Cells that the level fixes ahead of the placer
+    # Cells that the level fixes ahead of the placer, and its own placer
+    # options
+    set placement_options {}
     set level_script $flow_dir/$level/place.tcl
     if {[file exists $level_script]} {
       source $level_script
@@ -40,7 +42,7 @@ switch $step {
     $scan_enable_tree rename scan_en_tree
     utl::info FLW 38 "scan_en drives [llength [$scan_enable_tree getITerms]] pins through scan_en_port_buffer."
 
-    global_placement -timing_driven -density 0.60
+    global_placement -timing_driven -density 0.60 {*}$placement_options
     if {[llength [info procs level_after_global_placement]]} {
       level_after_global_placement
     }

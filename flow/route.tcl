@@ -30,6 +30,7 @@ switch $step {
     # reroute (repair, then global routing again from the start).
     set congestion_iterations 50
     set route_repair incremental
+    set setup_repair 1
     set level_script $flow_dir/$level/route.tcl
     if {[file exists $level_script]} {
       source $level_script
@@ -65,7 +66,9 @@ switch $step {
     if {$route_repair ne "none"} {
       global_route -start_incremental -allow_congestion -congestion_iterations 1
       repair_design
-      repair_timing -setup -setup_margin 10
+      if {$setup_repair} {
+        repair_timing -setup -setup_margin 10
+      }
       if {$level eq "itc_top"} {
         repair_hold 10 {func bist}
       } else {

@@ -247,11 +247,13 @@ proc place_group {names side from to layers} {
   }
 }
 
-# Lookup port 0 on the lower half of the notch's left edge and port 1 on
-# the left 40% of its bottom edge, so that both meet at the inner corner.
+# Lookup port 0 on the lower 80% of the notch's left edge and port 1 on
+# the left 70% of its bottom edge, so that both meet at the inner corner.
 # Both rows start 6 um from the corner, since a global-route probe of run
 # R15 left all of its overflow in the gcells where both rows began 1 um from
-# it.
+# it. With rows over half and 40% of the edges, run R17 placed port 0's
+# output registers under the corner, and their wires turning up through it
+# into the strip beside u_bank0 overflowed there.
 set lookup_fields {req_valid req_ready req_data rsp_valid rsp_ready rsp_data}
 set corner_gap 1.0
 set lookup_gap 6.0
@@ -262,9 +264,9 @@ foreach field $lookup_fields {
   lappend lookup1 lkp1_$field
 }
 place_group [ports_of $lookup0] notch_left \
-  [expr {$notch_y + $lookup_gap}] [expr {$notch_y + 0.5 * ($box_height - $notch_y)}] {M4 M6}
+  [expr {$notch_y + $lookup_gap}] [expr {$notch_y + 0.8 * ($box_height - $notch_y)}] {M4 M6}
 place_group [ports_of $lookup1] notch_bottom \
-  [expr {$notch_x + $lookup_gap}] [expr {$notch_x + 0.4 * ($box_width - $notch_x)}] {M5 M7}
+  [expr {$notch_x + $lookup_gap}] [expr {$notch_x + 0.7 * ($box_width - $notch_x)}] {M5 M7}
 
 # L2 pins on the bottom edge under u_bank2. They run up over the bank on M7.
 lassign [box_of $bank(u_bank2)] l2_from - l2_to -

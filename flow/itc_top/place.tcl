@@ -153,3 +153,10 @@ proc level_after_global_placement {} {
     utl::info FLW 36 "$count cells lifted off [$bank getName] to its north edge."
   }
 }
+
+# PLACER
+# Global routing of run R17 left 678 gcells of overflow, all within 20 um
+# of the inner corner, where the result, fill and response wires of the
+# banks cross between the band and the band under the notch. The placer
+# inflates cells where its wire density estimate overflows.
+set placement_options {-routability_driven}
