@@ -78,10 +78,13 @@ switch $step {
       join_channel_groups 1
       detailed_placement
       check_placement -verbose
+      # The changed nets get the stage's congestion iterations only here,
+      # once repair is done. With one, run R16's bank was left with 328
+      # gcells of overflow after repair, against 78 before it.
       # The incremental router writes no congestion report, so its overflow
       # is read from its own summary. Without one it counts as overflow.
       utl::teeStringBegin
-      global_route -end_incremental -allow_congestion -congestion_iterations 1 -verbose
+      global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations -verbose
       set log [utl::teeStringEnd]
       if {[regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
         utl::info FLW 35 "Incremental global routing after repair left $overflow overflow."

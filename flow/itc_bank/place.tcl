@@ -153,10 +153,3 @@ proc level_after_global_placement {} {
   global_connect
   utl::info FLW 34 "$count channel buffers on $nets nets with sinks in several data channels."
 }
-
-# PLACER
-# Global routing of run R16 left 78 gcells of overflow after 40 iterations
-# and 328 after repair, in the band above the middle channel, and the
-# detailed router then converged slowly there. The placer inflates cells
-# where its wire density estimate overflows.
-set placement_options {-routability_driven}
