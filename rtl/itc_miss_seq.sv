@@ -394,8 +394,19 @@ module itc_miss_seq #(
   assign ev_sector = ret_valid;
 
 `ifndef SYNTHESIS
+  // A random start can show rst_n high before the first reset has come through
+  // the reset pipeline, so the checks wait for that reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(fill_grant && !fill_valid))
         else $error("miss sequencer: fill grant without a fill");
       assert ($onehot0(miss_ready))
@@ -407,7 +418,7 @@ module itc_miss_seq #(
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_check
     always_ff @(posedge clk) begin
-      if (rst_n)
+      if (rst_n && reset_seen)
         assert (!(take[bank] && miss_id[bank][1:0] != 2'(bank)))
           else $error("miss sequencer: bank %0d sent a miss for another bank", bank);
     end

@@ -45,8 +45,19 @@ module itc_request_queue #(
   assign head_data = entry[read_ptr];
 
 `ifndef SYNTHESIS
+  // A random start can show rst_n high before the first reset has come through
+  // the reset pipeline, so the checks wait for that reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == COUNT_BITS'(DEPTH)))
         else $error("request queue overflow");
       assert (!(pop && count == '0))

@@ -84,8 +84,19 @@ module itc_return_buffer (
   end
 
 `ifndef SYNTHESIS
+  // A random start can show rst_n high before the first reset has come through
+  // the reset pipeline, so the checks wait for that reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == 4'd8))
         else $error("return buffer overflow: a sector arrived without a credit");
       assert (!(pop && count == 4'd0))

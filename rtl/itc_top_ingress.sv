@@ -73,8 +73,19 @@ module itc_top_ingress (
   assign idle = ~head_valid & ~skid_valid & (outstanding == '0);
 
 `ifndef SYNTHESIS
+  // A random start can show rst_n high before the first reset has come through
+  // the reset pipeline, so the checks wait for that reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(leave && !head_valid))
         else $error("ingress: leave without a head");
       assert (!(answered && outstanding == '0))

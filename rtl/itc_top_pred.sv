@@ -108,6 +108,19 @@ module itc_top_pred (
   assign skipped[1] = depart[1] & want[1] & row_skip[1] & ~port_skip;
   assign row_skips = {1'b0, skipped[0]} + {1'b0, skipped[1]};
 
+`ifndef SYNTHESIS
+  // A random start can show rst_n high before the first reset has come through
+  // the reset pipeline, so the checks wait for that reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+`endif
+
   // MACROS
   logic [1:0][63:0]      rdata;
 
@@ -160,7 +173,7 @@ module itc_top_pred (
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (rst_n)
+      if (rst_n && reset_seen)
         assert (!(writer[0] && writer[1]))
           else $error("pred: two counter writes to macro %0d", index);
     end
@@ -265,7 +278,7 @@ module itc_top_pred (
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && reset_seen)
       assert (!(sweep_valid && (|depart || |s2_write)))
         else $error("pred: counter access during the sweep");
   end

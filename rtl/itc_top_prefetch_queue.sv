@@ -56,8 +56,19 @@ module itc_top_prefetch_queue (
   assign empty = count == '0;
 
 `ifndef SYNTHESIS
+  // A random start can show rst_n high before the first reset has come through
+  // the reset pipeline, so the checks wait for that reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(pop && count == '0))
         else $error("prefetch queue: pop while empty");
       assert (count <= 3'd4)

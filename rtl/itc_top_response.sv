@@ -143,8 +143,19 @@ module itc_top_response (
   end
 
 `ifndef SYNTHESIS
+  // A random start can show rst_n high before the first reset has come through
+  // the reset pipeline, so the checks wait for that reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int port = 0; port < 2; port++) begin
         assert ($onehot0(res_valid & (port == 1 ? res_port : ~res_port)))
           else $error("response: more than one result for port %0d", port);

@@ -320,6 +320,17 @@ module itc_top_sched #(
   assign idle = ~|occupied;
 
 `ifndef SYNTHESIS
+  // A random start can show rst_n high before the first reset has come through
+  // the reset pipeline, so the checks wait for that reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   logic [3:0] after_swap;
 
   always_ff @(posedge clk) begin
@@ -331,7 +342,7 @@ module itc_top_sched #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int bank = 0; bank < 4; bank++) begin
         assert ($onehot0({fill_take[bank], probe_take[bank], port_take[0][bank], port_take[1][bank], prefetch_take[bank]}))
           else $error("sched: more than one command for bank %0d", bank);

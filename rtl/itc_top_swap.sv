@@ -55,8 +55,19 @@ module itc_top_swap (
   assign idle = ~holding;
 
 `ifndef SYNTHESIS
+  // A random start can show rst_n high before the first reset has come through
+  // the reset pipeline, so the checks wait for that reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && reset_seen)
       assert (!(probe_grant && !probe_valid))
         else $error("swap: probe granted without a probe");
   end
