@@ -19,6 +19,7 @@ module itc_l2_model (
   int stall_percent = 0;                // req_ready low
   bit any_order = 0;                    // return any due sector, not the oldest
   bit paused = 0;                       // no returns, so the cache's queues fill up
+  bit held[int];                        // instances whose sectors are not returned
   int release_lag = 0;                  // cycles the partner stays in reset after rt_rst_n rises
 
   // STATE
@@ -64,6 +65,13 @@ module itc_l2_model (
 
   function automatic bit idle();
     return in_flight == 0 && credits == 8 && !ret_valid;
+  endfunction
+
+  function automatic bit root_open(bit [23:0] instance_id);
+    foreach (sectors[index])
+      if (sectors[index].busy && sectors[index].root && sectors[index].id == instance_id)
+        return 1;
+    return 0;
   endfunction
 
   // REQUESTS
@@ -129,7 +137,8 @@ module itc_l2_model (
     int     chosen = -1;
     int     ready[$];
     foreach (sectors[index])
-      if (sectors[index].busy && sectors[index].due <= cycle + 1 && !(ret_valid && ret_id == index))
+      if (sectors[index].busy && sectors[index].due <= cycle + 1 && !(ret_valid && ret_id == index)
+          && !held.exists(int'(sectors[index].id)))
         ready.push_back(index);
     if (ready.size() == 0)
       return -1;

@@ -96,7 +96,8 @@ package itc_ref_model;
 
   // SRAM FAULTS
 
-  bit [41:0] sram_faults = 0;           // BIST fail bits whose macro gets a stuck cell
+  bit [41:0] sram_faults = 0;           // BIST fail bits whose macro gets a faulty cell
+  bit        sram_coupled = 0;          // the cell follows its neighbour instead of being stuck
   bit [41:0] fault_sites = 0;           // fail bits that a macro model has claimed
 
   function automatic int text_find(string text, string part);

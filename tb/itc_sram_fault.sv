@@ -21,10 +21,11 @@ module itc_sram_fault #(
       fault_sites[site] = 1;
   end
 
-  // The cell is set again after every edge, so a write cannot change what the next read sees.
+  // The cell is set again after every edge, so a write cannot change what the next read sees. A coupled
+  // cell takes the value of its neighbour, which a solid background never tells apart.
   always @(negedge clk)
     if (site >= 0 && sram_faults[site])
-      memory[ROW][site % WIDTH] = 1'(site / 2);
+      memory[ROW][site % WIDTH] = sram_coupled ? memory[ROW][(site % WIDTH) ^ 1] : 1'(site / 2);
 
 endmodule
 

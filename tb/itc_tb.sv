@@ -433,6 +433,21 @@ module itc_tb;
         fail($sformatf("%s: no descriptor request for %h within %0d cycles", what, ids[index], limit));
   endtask
 
+  task automatic expect_delivered(bit [23:0] ids[$], longint limit, string what);
+    longint from = cycle;
+    int     missing = ids.size();
+    while (missing > 0 && cycle - from < limit) begin
+      cycles(1);
+      missing = 0;
+      foreach (ids[index])
+        if (!delivered.exists(int'(ids[index])))
+          missing++;
+    end
+    foreach (ids[index])
+      if (!delivered.exists(int'(ids[index])))
+        fail($sformatf("%s: %h not answered within %0d cycles", what, ids[index], limit));
+  endtask
+
   // VICTIM ORDER
 
   function automatic bit [23:0] plru_id(int letter, int bank, int set);
@@ -461,6 +476,64 @@ module itc_tb;
     plru_step(2, 1, "C after E");
     plru_step(3, 1, "D after E");
     plru_step(1, 2, "B, the victim of E");
+
+    // The ways now hold B, C, E and D. Hits on E and then B leave the high pair's bit on D's way.
+    plru_step(4, 1, "hit on E");
+    plru_step(1, 2, "hit on B");
+    plru_step(5, 1, "F after hits on E and B");
+    plru_step(4, 1, "E after F");
+    plru_step(3, 2, "D, the victim of F");
+  endtask
+
+  // Sets in the state that plru_order leaves (ways B, D, E, F, bits naming F), with their neighbouring
+  // sets idle. G takes F's way and is held pending while hits on E and B point the bits back at that
+  // way, so H must take E's way, the partner. The second round moves G to the upper half of the
+  // pending table behind misses that are answered before H.
+  task automatic plru_letter(int letter, int sets[$]);
+    bit [23:0] group[$];
+    foreach (sets[index])
+      for (int bank = 0; bank < 4; bank++)
+        group.push_back(plru_id(letter, bank, sets[index]));
+    push_alternating(group, letter);
+  endtask
+
+  task automatic plru_expect(int letter, int sets[$], longint count, string what);
+    foreach (sets[index])
+      for (int bank = 0; bank < 4; bank++)
+        expect_fetches(plru_id(letter, bank, sets[index]), count, what);
+  endtask
+
+  task automatic plru_pending(int sets[$], bit behind);
+    bit [23:0] ahead[$];
+    if (behind) begin
+      foreach (sets[index])
+        for (int bank = 0; bank < 4; bank++)
+          ahead.push_back(new_id(bank, 2 * index + 41));
+      push_alternating(ahead);
+      cycles(24);
+    end
+    foreach (sets[index])
+      for (int bank = 0; bank < 4; bank++)
+        u_l2.held[int'(plru_id(6, bank, sets[index]))] = 1;
+    plru_letter(6, sets);
+    cycles(30);
+    if (behind)
+      expect_delivered(ahead, 300, "misses ahead of G");
+    plru_letter(4, sets);
+    cycles(30);
+    plru_letter(1, sets);
+    cycles(30);
+    plru_letter(7, sets);
+    cycles(30);
+    u_l2.held.delete();
+    drain();
+    plru_expect(6, sets, 1, "G, pending while the bits named its way");
+    plru_expect(7, sets, 1, "H, the next miss of the set");
+    plru_letter(4, sets);
+    plru_letter(5, sets);
+    drain();
+    plru_expect(4, sets, 2, "E, the partner of G's pending way");
+    plru_expect(5, sets, 2, "F, the victim of G");
   endtask
 
   // Both ports' lookups of six instances fill the bank's replay queue to its limit while L2 holds its
@@ -468,7 +541,7 @@ module itc_tb;
   task automatic deep_queue(int bank);
     bit [23:0] group[$];
     for (int index = 0; index < 6; index++)
-      group.push_back(new_id(bank, 8 + index));
+      group.push_back(new_id(bank, 24 + index));
     u_l2.paused = 1;
     for (int round = 0; round < 8; round++)
       push_alternating(group, round);
@@ -477,6 +550,129 @@ module itc_tb;
     drain();
     foreach (group[index])
       expect_fetches(group[index], 1, $sformatf("deep replay queue of bank %0d", bank));
+  endtask
+
+  // Lookups of one instance from both ports while L2 holds it. A miss of another instance takes the
+  // next entry of port 1 and is answered, and a later lookup of the held instance takes the freed
+  // entry, below an older one of the same port. One fill then makes them all ready together.
+  task automatic queue_reuse(int bank);
+    bit [23:0] held_id = new_id(bank, 28);
+    bit [23:0] quick = new_id(bank, 29);
+    u_l2.held[int'(held_id)] = 1;
+    repeat (11)
+      u_port0.push(0, held_id);
+    cycles(24);
+    repeat (6)
+      u_port1.push(0, held_id);
+    cycles(16);
+    u_port1.push(0, quick);
+    cycles(4);
+    u_port1.push(0, held_id);
+    expect_delivered('{quick}, 300, "queue reuse, quick instance");
+    cycles(8);
+    u_port1.push(0, held_id);
+    cycles(16);
+    u_l2.held.delete(int'(held_id));
+    drain();
+    expect_fetches(held_id, 1, "queue reuse, held instance");
+    expect_fetches(quick, 1, "queue reuse, quick instance");
+  endtask
+
+  // Waiters of two held instances in one deep queue. Port 0's waiters of the first come first, then
+  // port 1's of the first, ten of the second and one more of the first. The first's fill makes an old
+  // and a young waiter of port 1 ready with the second's waiters between them.
+  task automatic interleaved_wake(int bank);
+    bit [23:0] early = new_id(bank, 30);
+    bit [23:0] late = new_id(bank, 33);
+    u_l2.held[int'(early)] = 1;
+    u_l2.held[int'(late)] = 1;
+    repeat (11)
+      u_port0.push(0, early);
+    cycles(20);
+    u_port1.push(0, early);
+    repeat (10)
+      u_port1.push(0, late);
+    u_port1.push(0, early);
+    cycles(30);
+    u_l2.held.delete(int'(early));
+    cycles(100);
+    u_l2.held.delete(int'(late));
+    drain();
+    expect_fetches(early, 1, "interleaved waiters, first instance");
+    expect_fetches(late, 1, "interleaved waiters, second instance");
+  endtask
+
+  // The waiters of port 1 are held behind its full response register while their pending entry is
+  // freed and taken by a new miss. Port 1 is released close to that miss's fill 2, so the fill frees
+  // the entry again while the first of those waiters is being replayed.
+  task automatic replay_during_refill(int bank, int offset);
+    bit [23:0] first = new_id(bank, 31);
+    bit [23:0] second = new_id(bank, 32);
+    bit [23:0] stall = pool[bank][0];
+    longint    waited = 0;
+    u_l2.held[int'(first)] = 1;
+    repeat (4)
+      u_port0.push(0, first);
+    cycles(12);
+    repeat (6)
+      u_port1.push(0, first);
+    cycles(12);
+    u_port1.ready_mode = HOLD;
+    u_port1.push(0, stall);
+    cycles(12);
+    u_l2.held.delete(int'(first));
+    expect_delivered('{first}, 300, "replay during a refill, first instance");
+    cycles(8);
+
+    // The second instance's root sector is held from its request, so that its release times fill 2.
+    u_port0.push(0, second);
+    while (!u_l2.root_open(second) && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    if (!u_l2.root_open(second))
+      fail($sformatf("replay during a refill: no root request for %h within 300 cycles", second));
+    u_l2.held[int'(second)] = 1;
+    cycles(40);
+    if (offset < 0) begin
+      u_l2.held.delete(int'(second));
+      cycles(-offset);
+      u_port1.ready_mode = READY;
+    end else begin
+      u_port1.ready_mode = READY;
+      cycles(offset);
+      u_l2.held.delete(int'(second));
+    end
+    drain();
+    expect_fetches(first, 1, $sformatf("replay during a refill at %0d, first instance", offset));
+    expect_fetches(second, 1, $sformatf("replay during a refill at %0d, second instance", offset));
+  endtask
+
+  // Two misses in consecutive slots of a bank whose IDs differ in one tag bit, in both orders, and an
+  // instance with that bit flipped looked up from both ports at once. Every pair has its own set.
+  task automatic one_bit_pairs();
+    bit [23:0] base;
+    bit [23:0] other;
+    bit [23:0] ids[$];
+    int        pair;
+    for (int bit_index = 8; bit_index < 24; bit_index++)
+      for (int order = 0; order < 3; order++) begin
+        pair = 3 * (bit_index - 8) + order;
+        base = make_id(pair % 4, 32 + pair / 4, 16'h6000);
+        other = base ^ (24'd1 << bit_index);
+        u_port0.push(0, order == 0 ? base : other);
+        u_port1.push(0, order == 1 ? base : other);
+        if (order != 2)
+          ids.push_back(base);
+        ids.push_back(other);
+        if (pair % 4 == 3)
+          cycles(6);
+        if (pair % 16 == 15)
+          drain();
+      end
+    drain();
+    foreach (ids[index])
+      expect_fetches(ids[index], 1, "one-bit neighbours in consecutive slots");
   endtask
 
   task automatic test_replay();
@@ -488,6 +684,8 @@ module itc_tb;
     u_l2.latency_max = 28;
     start_up();
     plru_order();
+    plru_pending('{0, 2, 4, 6, 8, 10}, 0);
+    plru_pending('{12, 14, 16, 18, 20, 22}, 1);
     warm_pool(1);
     counters_reset();
 
@@ -525,6 +723,9 @@ module itc_tb;
     drain();
     expect_fetches(id, 1, "six waiters");
 
+    // one-bit neighbours
+    one_bit_pairs();
+
     // consecutive lookups of one instance
     id = new_id(0, 43);
     repeat (4)
@@ -557,9 +758,23 @@ module itc_tb;
         expect_fetches(group[index], 1, "four misses to one set, looked up again");
     end
 
+    // a full pending table
+    group.delete();
+    for (int index = 0; index < 12; index++)
+      group.push_back(new_id(0, 16 + index));
+    u_l2.paused = 1;
+    push_alternating(group);
+    expect_requests(group, 80, "twelve misses in one bank");
+    u_l2.paused = 0;
+    drain();
+
     // deep replay queues
     for (int bank = 0; bank < 4; bank++)
       deep_queue(bank);
+    queue_reuse(1);
+    interleaved_wake(2);
+    for (int offset = -3; offset <= 6; offset++)
+      replay_during_refill(0, offset);
 
     // same-cycle misses in one bank
     group = '{new_id(3, 49), new_id(3, 50)};
@@ -1462,6 +1677,10 @@ module itc_tb;
     pattern_lookups();
     check_counters(1, 0);
 
+    // second run without a reset
+    bist_with_faults(0, 0, "a second run");
+    pattern_lookups();
+
     // rt_rst_n inside a run
     reg_write(REG_BIST_CTRL, 1);
     cycles(400);
@@ -1482,15 +1701,16 @@ module itc_tb;
 
   // BIST FAULTS
 
-  // A BIST run with a stuck cell in each macro whose fail bit is set in faults. The cells are armed once
-  // the engines have started and removed when bist_done rises, before the top rewrites the predictor
-  // counters.
-  task automatic bist_with_faults(bit [41:0] faults, string what);
+  // A BIST run with a faulty cell in each macro whose fail bit is set in faults, stuck or coupled to its
+  // neighbour. The cells are armed once the engines have started and removed when bist_done rises,
+  // before the top rewrites the predictor counters.
+  task automatic bist_with_faults(bit [41:0] faults, bit coupled, string what);
     longint    requested_at = cycle;
     bit [31:0] value;
     reg_write(REG_BIST_CTRL, 1);
     while (bist_done !== 0 && cycle - requested_at < 2000)
       cycles(1);
+    sram_coupled = coupled;
     sram_faults = faults;
     while (bist_done_rise <= requested_at && cycle - requested_at < 20000)
       cycles(1);
@@ -1512,17 +1732,20 @@ module itc_tb;
   endtask
 
   // Stuck cells in half of the macros and then in the other half, so that every fail bit is seen set
-  // and then cleared by the next run. This needs the fault models bound into the SRAM models.
+  // and then cleared by the next run, and the same with coupled cells, which only the checkerboard
+  // background finds. This needs the fault models bound into the SRAM models.
   task automatic test_bist_faults();
-    watchdog = 40000;
+    watchdog = 60000;
     u_l2.latency_min = 16;
     u_l2.latency_max = 24;
     start_up();
     if (fault_sites != '1)
       fail($sformatf("only the fail bits %h have an SRAM model that can take a fault", fault_sites));
-    bist_with_faults(42'h155_5555_5555, "faults in the even macros");
-    bist_with_faults(42'h2aa_aaaa_aaaa, "faults in the odd macros");
-    bist_with_faults(0, "no fault");
+    bist_with_faults(42'h155_5555_5555, 0, "stuck cells in the even macros");
+    bist_with_faults(42'h2aa_aaaa_aaaa, 0, "stuck cells in the odd macros");
+    bist_with_faults(42'h155_5555_5555, 1, "coupled cells in the even macros");
+    bist_with_faults(42'h2aa_aaaa_aaaa, 1, "coupled cells in the odd macros");
+    bist_with_faults(0, 0, "no fault");
     pattern_lookups();
     warm_pool(1, 16);
     timed_burst();
