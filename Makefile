@@ -7,6 +7,7 @@ SDC_DIR ?= constraints
 PYTHON_EXE ?= python3
 CLOCK_PERIOD := 1000
 ALLOW_OVERFLOW ?= 0
+ROUTE_REPAIR ?=
 
 # LEVELS
 # The top reads the bank's RTL for its ports only, but the parser still
@@ -42,7 +43,7 @@ endif
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BLOCK_DIR)/$(block)/$(block).lef \
   $(foreach corner,slow fast typ,$(BLOCK_DIR)/$(block)/$(block)_$(corner).lib))
 
-export ALLOW_OVERFLOW LEVEL NUM_THREADS BUILD_DIR RTL_FILES PLATFORM_DIR SDC_DIR MACROS OTHER_MACROS BLACKBOXES CLOCK_PERIOD \
+export ALLOW_OVERFLOW ROUTE_REPAIR LEVEL NUM_THREADS BUILD_DIR RTL_FILES PLATFORM_DIR SDC_DIR MACROS OTHER_MACROS BLACKBOXES CLOCK_PERIOD \
   BLOCKS BLOCK_DIR KEEP_NETS CORE_UTILIZATION SIGNAL_LAYERS CLOCK_LAYERS TIMING_REPAIR
 
 B := $(BUILD_DIR)
@@ -155,7 +156,7 @@ else
 endif
 
 $(SUMS)/grt: $(B)/4_cts.odb FORCE
-	$(call checksum,$< flow/route.tcl $(wildcard flow/$(LEVEL)/route.tcl) $(COMMON) $(MODE_SDCS) $(BLOCK_VIEWS),LEVEL SIGNAL_LAYERS CLOCK_LAYERS ALLOW_OVERFLOW,openroad -version;)
+	$(call checksum,$< flow/route.tcl $(wildcard flow/$(LEVEL)/route.tcl) $(COMMON) $(MODE_SDCS) $(BLOCK_VIEWS),LEVEL SIGNAL_LAYERS CLOCK_LAYERS ALLOW_OVERFLOW ROUTE_REPAIR,openroad -version;)
 
 $(B)/5_1_grt.odb: $(SUMS)/grt
 	$(call run,5_1_grt,ROUTE_STEP=global $(OPENROAD) flow/route.tcl)

@@ -26,14 +26,19 @@ switch $step {
     }
 
     # Settings of the level ahead of the router. route_repair is one of
-    # none, incremental (repair, then the changed nets routed again) and
-    # reroute (repair, then global routing again from the start).
+    # none, design (electrical repair only, then the changed nets routed
+    # again), incremental (electrical, setup and hold repair, then the
+    # changed nets routed again) and reroute (the same repair, then global
+    # routing again from the start). ROUTE_REPAIR overrides the level's.
     set congestion_iterations 50
     set route_repair incremental
     set setup_repair 1
     set level_script $flow_dir/$level/route.tcl
     if {[file exists $level_script]} {
       source $level_script
+    }
+    if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) ne ""} {
+      set route_repair $::env(ROUTE_REPAIR)
     }
 
     proc overflow_of {report} {
@@ -66,13 +71,15 @@ switch $step {
     if {$route_repair ne "none"} {
       global_route -start_incremental -allow_congestion -congestion_iterations 1
       repair_design
-      if {$setup_repair} {
-        repair_timing -setup -setup_margin 10
-      }
-      if {$level eq "itc_top"} {
-        repair_hold 10 {func bist}
-      } else {
-        repair_hold 10
+      if {$route_repair ne "design"} {
+        if {$setup_repair} {
+          repair_timing -setup -setup_margin 10
+        }
+        if {$level eq "itc_top"} {
+          repair_hold 10 {func bist}
+        } else {
+          repair_hold 10
+        }
       }
       move_off_macros
       join_channel_groups 1
