@@ -39,6 +39,25 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# FAULT BENCH
+# The top's fault bench puts a faulty cell in each SRAM model, which the main
+# bench may not do, so the bank's BIST fail path and march data are tested
+# there. It counts for coverage and mutants, not at a release, and takes the
+# main bench's files with the fault model.
+[[extra_bench]]
+top = "itc_tb"
+files = ["rtl/itc_ahb_front.sv", "rtl/itc_clock_mux.sv", "rtl/itc_miss_seq.sv",
+         "rtl/itc_miss_table.sv", "rtl/itc_reg_file.sv", "rtl/itc_regs.sv",
+         "rtl/itc_request_queue.sv", "rtl/itc_reset_sync.sv", "rtl/itc_return_buffer.sv",
+         "rtl/itc_sram_pred.sv", "rtl/itc_sync.sv", "rtl/itc_top.sv", "rtl/itc_top_ingress.sv",
+         "rtl/itc_top_pred.sv", "rtl/itc_top_prefetch_queue.sv", "rtl/itc_top_response.sv",
+         "rtl/itc_top_retry.sv", "rtl/itc_top_sched.sv", "rtl/itc_top_swap.sv",
+         "rtl/itc_top_test.sv", "tb/itc_ref_model.sv", "tb/itc_l2_model.sv",
+         "tb/itc_lookup_port.sv", "tb/itc_ahb_master.sv", "tb/itc_swap_source.sv", "tb/itc_tb.sv",
+         "tb/itc_sram_fault.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bist_faults"]
+
 # SCAN
 # Scan flops replace the plain ones at floorplan and the chains are stitched
 # after global placement. scan_en is the flops' scan select and the clock

@@ -5,10 +5,18 @@ module itc_tb;
 
   logic rt_clk = 0;
   logic hclk = 0;
-  logic rt_rst_n = 0;
-  logic hresetn = 0;
+  logic rt_rst_n = 1;
+  logic hresetn = 1;
   real  period_ns = 1.0;
   real  hclk_period_ns = 2.0;
+
+  // Both resets start high and fall ahead of the first clock edges. A low level from time zero has no
+  // falling edge, so the reset synchronizer would clear only at the first rt_clk edge, one edge late.
+  initial begin
+    #0.1ns;
+    rt_rst_n = 0;
+    hresetn = 0;
+  end
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
