@@ -108,19 +108,6 @@ module itc_top_pred (
   assign skipped[1] = depart[1] & want[1] & row_skip[1] & ~port_skip;
   assign row_skips = {1'b0, skipped[0]} + {1'b0, skipped[1]};
 
-`ifndef SYNTHESIS
-  // A random start can show rst_n high before the first reset has come through
-  // the reset pipeline, so the checks wait for that reset.
-  logic reset_seen;
-
-  initial reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
-`endif
-
   // MACROS
   logic [1:0][63:0]      rdata;
 
@@ -172,6 +159,15 @@ module itc_top_pred (
     );
 
 `ifndef SYNTHESIS
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+      if (!rst_n)
+        reset_seen <= 1'b1;
+    end
+
     always_ff @(posedge clk) begin
       if (rst_n && reset_seen)
         assert (!(writer[0] && writer[1]))
@@ -277,6 +273,17 @@ module itc_top_pred (
   assign idle = ~|s1_valid & ~|s1_direct & ~|s2_write & ~|prefetch_push;
 
 `ifndef SYNTHESIS
+  // A random start can show rst_n high before the first reset has come through
+  // the reset pipeline, so the checks wait for that reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen)
       assert (!(sweep_valid && (|depart || |s2_write)))
