@@ -138,8 +138,15 @@ switch $step {
   detail {
     read_db $out/5_1_grt.odb
 
+    # DRT_END_ITER stops the router after that many iterations, for a run
+    # that must end in a set time. What is left stands in the router's
+    # report.
     set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-    detailed_route -output_drc $out/5_2_route_drc.rpt -verbose 1
+    set iteration_limit {}
+    if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+      set iteration_limit [list -droute_end_iter $::env(DRT_END_ITER)]
+    }
+    detailed_route -output_drc $out/5_2_route_drc.rpt -verbose 1 {*}$iteration_limit
     check_antennas
 
     # The router's own count of what is left.
