@@ -9,6 +9,7 @@ CLOCK_PERIOD := 1000
 ALLOW_OVERFLOW ?= 0
 ROUTE_REPAIR ?=
 DRT_END_ITER ?=
+DRT_END_ITER_ARG := $(DRT_END_ITER)
 
 # LEVELS
 # The top reads the bank's RTL for its ports only, but the parser still
@@ -28,6 +29,7 @@ CORE_UTILIZATION := 53
 SIGNAL_LAYERS := M2-M5
 CLOCK_LAYERS := M4-M5
 TIMING_REPAIR := 1
+LEVEL_DRT_END_ITER := 4
 else ifeq ($(LEVEL),itc_top)
 MACROS := fakeregfile_64x64
 OTHER_MACROS := $(BANK_MACROS)
@@ -38,8 +40,19 @@ CORE_UTILIZATION :=
 SIGNAL_LAYERS := M2-M7
 CLOCK_LAYERS := M4-M7
 TIMING_REPAIR := 1
+LEVEL_DRT_END_ITER := 0
 else
 $(error LEVEL must be itc_bank or itc_top)
+endif
+# DETAILED ROUTING LIMIT
+# Neither level's detailed routing converges on the overflow that global
+# routing leaves (the run records), so each stops after a set number of
+# iterations and what is left stands in the router's report: 4 for the bank
+# (run R16, about 25 minutes) and only the first pass for the top (run R18,
+# whose second pass would not end within a session). DRT_END_ITER on the
+# command line overrides the level's limit.
+ifeq ($(DRT_END_ITER),)
+override DRT_END_ITER := $(LEVEL_DRT_END_ITER)
 endif
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BLOCK_DIR)/$(block)/$(block).lef \
   $(foreach corner,slow fast typ,$(BLOCK_DIR)/$(block)/$(block)_$(corner).lib))
@@ -512,10 +525,11 @@ signoff: signoff_builds
 	if test $$status -eq 0; then echo "make signoff: every check passed"; else echo "make signoff: failed:$$failed"; fi; \
 	exit $$status
 
+# The iteration limit goes down as given, so that each level takes its own.
 signoff_builds:
-	$(MAKE) LEVEL=itc_bank gds
-	$(MAKE) bank_views VIEW_SOURCE=6_final
-	$(MAKE) LEVEL=itc_top gds
+	$(MAKE) LEVEL=itc_bank DRT_END_ITER=$(DRT_END_ITER_ARG) gds
+	$(MAKE) bank_views VIEW_SOURCE=6_final DRT_END_ITER=$(DRT_END_ITER_ARG)
+	$(MAKE) LEVEL=itc_top DRT_END_ITER=$(DRT_END_ITER_ARG) gds
 
 signoff_itc_bank signoff_itc_top: signoff_%:
 	@mkdir -p $(SIGNOFF_OUT)

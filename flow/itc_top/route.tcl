@@ -13,8 +13,10 @@ set_global_routing_layer_adjustment M6-M7 0.15
 set congestion_iterations 15
 
 # REPAIR
-# As in the bank, repair routes only the nets that it changed. Setup is
-# left to the ECO stage, because in run R17 timing repair against the
-# global routes made no step in 25 minutes on 1,614 failing endpoints.
-set route_repair incremental
+# Only slew and capacitance, and only the changed nets are routed again.
+# Setup is left to the ECO stage, because in run R17 timing repair against
+# the global routes made no step in 25 minutes on 1,614 failing endpoints,
+# and hold too, because in run R18 hold repair made no visible step in 70
+# minutes: every hold buffer had the router rebuild its whole grid.
+set route_repair design
 set setup_repair 0
