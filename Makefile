@@ -1,6 +1,8 @@
 LEVEL ?= itc_bank
 NUM_THREADS ?= 8
-BUILD_DIR ?= build/$(LEVEL)
+# Each level builds in its own folder. An environment setting is ignored,
+# since a make for one level exports its folder to the makes that it calls.
+BUILD_DIR := build/$(LEVEL)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_DIR ?= constraints
