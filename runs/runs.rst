@@ -225,3 +225,27 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - 48,215 (placed)
      - not measured
      - `R16 and R17 <route_signoff.rst>`_
+   * - R18
+     - 1be3a00 (placement, tree), e624a0f (global route), 7df6b30 (detailed route, ECO)
+     - itc_top
+     - detailed route (first pass only) and ECO, views of R16; final stage lost with the machine
+     - -268.3 after ECO, -177.0 before (extracted)
+     - -137,213 after ECO
+     - -155.2 (fast, extracted)
+     - 470 gcells after repair
+     - 36,591 router markers
+     - 48,580 (placed)
+     - not measured
+     - `R18 <top_route_signoff.rst>`_
+   * - R19
+     - 7df6b30 (make, up to GDS and views), de37ad1 (make signoff)
+     - itc_bank
+     - rebuilt from the RTL to GDS and views, sign-off run
+     - -108.4 / -108.4 (extracted)
+     - -137.5 / -244.2
+     - +5.4 (fast, extracted)
+     - 328 gcells after repair
+     - 4,463 router markers
+     - 19,729 (sign-off count)
+     - not measured
+     - `R19 <rebuild_signoff.rst>`_

@@ -1,0 +1,138 @@
+Both levels rebuilt, make signoff and the top's sign-off (R19)
+===============================================================
+
+R19 rebuilt both levels from the RTL on a new machine, since R18's
+databases were lost with the old one. The bank ran with make at commit
+7df6b30 (its flow files are unchanged since) with 8 threads,
+``ALLOW_OVERFLOW=1`` and ``DRT_END_ITER=4``, the settings that commit
+43aa88f made the bank's own. ``make signoff ALLOW_OVERFLOW=1
+NUM_THREADS=8`` then ran in a clean checkout of commit de37ad1, whose
+build folder was the same: it found the bank's stages up to date by their
+input checksums, made its views from the routed database, built the top
+from the floorplan on, and ran the command and the own checks.
+
+The bank again
+--------------
+
+The bank came out exactly as R16: the same chains (8 of 537 or 538), the
+same tree (setup +13.8 ps, hold +13.7 ps at FF, estimates), 78 gcells of
+overflow after 40 iterations of global routing and 328 after repair, 4,463
+router markers after 4 iterations, 405 cells swapped to SLVT by the ECO,
+and setup at -108.4 ps at SS in func and bist after it (TNS -137.5 and
+-244.2 ps), with hold met (+5.4 ps at FF). Stage times with 8 threads:
+
+.. list-table:: Bank R19, wall time by stage
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis to detailed placement
+     - 5 minutes
+   * - clock tree
+     - 4 minutes
+   * - global routing with repair
+     - 78 minutes
+   * - detailed routing, 4 iterations
+     - 46 minutes
+   * - ECO, fill and extraction, GDS, views
+     - 6 minutes
+
+A fault of make
+---------------
+
+The first call of ``make signoff`` built the top's synthesis into the
+bank's folder: the bank's make exported its ``BUILD_DIR``, and the make
+that it called for the top took that from the environment. It was stopped
+within a minute, the bank's synthesis was run again (its netlist came out
+identical, so no later stage changed), and commit de37ad1 makes each
+level's folder follow ``LEVEL`` whatever the environment says.
+
+The top
+-------
+
+``make signoff`` took the top's synthesis from the folder (41,047 cells, the
+same netlist as R18's) and built it from the floorplan on, on the R19
+bank's views. Placement came out as R18's: 48,580 cells, 564 SLVT (1.2%),
+6 chains of 1,928 or 1,929 flops with one lockup latch. The tree stage,
+with placement parasitics at SS and FF:
+
+::
+
+   func slow setup WNS -43.2 TNS -43.2 hold WNS -135.6 TNS -71956.4
+   func fast setup WNS 116.6 TNS 0.0 hold WNS -76.7 TNS -71711.9
+
+before the hold stage that follows it, with the registers' mean ``rt_clk``
+arrival at 717.7 ps at SS and 441.3 ps at FF.
+
+This record was first committed while the top's hold stage ran. What the
+top's later stages gave is recorded here only where they finished.
+
+Sign-off of the bank
+--------------------
+
+``signoff run signoff/itc_bank.toml --record`` ran whole on the R19 bank
+in 40 minutes with four jobs, beside the top's build, in func, shift and
+bist at the slow, typical and fast corners. Its verdict is SIGNOFF OPEN:
+20 checks pass, lock among them, and routing, drc, lvs, slack, electrical,
+clocks and ir fail with R16's figures to the last digit, each in the
+pending list (setup -107.6 ps at SS on 2 and 6 endpoints, 172 pins over the
+slew limit, one clock pin at 60.131 ps of slew at TT, IR drop 0.82% on VDD
+and 0.85% on VSS, 59 shorts and 6 wires missing from the GDS). Gate
+simulation passes 22 of 22 items, and mutants 28 of 30 and 19 of 20 in
+control logic, 83.3% and 90.0% by the main bench alone. The figures that
+``--record`` wrote to ``runs/signoff.csv`` equal R16's, so the file did not
+change.
+
+
+Where the top's clock goes late
+-------------------------------
+
+R18 found the top's routed clock 108.7 ps later on average than the tree
+stage's estimate, and unevenly. A probe in R19 looked at where. A second
+build of the top, on views written from the bank's tree-stage database
+(so about 40 ps early against the routed bank), was taken through its tree
+stage, and every clock pin's arrival at SS was compared with the tree's
+placement estimate (clock wires at M5's resistance and capacitance), with
+the same estimate over M4 and M5, and with parasitics from 5 iterations of
+global routing:
+
+.. list-table:: Clock arrival at 11,592 register, SRAM and bank clock pins, SS (ps, estimates)
+   :header-rows: 1
+
+   * - Parasitics
+     - Mean arrival
+     - Global routes later by, mean
+     - Standard deviation
+   * - placement estimate, M5 (the tree stage's)
+     - 648.1
+     - 81.7
+     - 26.8
+   * - placement estimate, M4 and M5
+     -
+     - 63.9 (all 14,645 clock pins)
+     - 26.0
+   * - global routes, 5 iterations
+     - 729.8
+     -
+     -
+
+The spread runs from +4.5 ps at the AHB front end's registers on the short
+``hclk_muxed`` tree to +188 ps at the miss sequencer's pending table. No
+single net makes it: of 1,526 clock nets only 11 have a sink more than 20 ps
+later than their driver allows for, and the worst is 36 ps. The lateness
+builds up along the depth of the register tree. The path to the pending
+table passes 3 buffers on the port net, a chain of 5 delay buffers and 11
+levels of ``rt_clk_regs``, which zigzag across the band (x 254, 219, 173,
+166, 201, 220, 246, 231, 189 um), and at each level the routed wire and the
+buffer that drives it are slower: the root net of ``rt_clk_regs`` carries
+29.8 fF routed against 12.0 fF estimated between two buffers 69 um apart,
+and the wire into the pending table's leaf buffer takes 42.2 ps against
+13.7 ps. The clock pin of ``u_bank0`` comes 34 ps late, less than the top's own
+deep registers.
+
+So the estimate is not off by one factor that a wire setting could take up:
+over M4 and M5 the mean falls by 18 ps and the spread not at all. The tree
+must be judged on routed clock wires: route the clock nets after the tree,
+balance the leaf buffers on those routes, and repair hold against them.
+That is not built yet; R19's top uses the tree stage as it stood.
+

@@ -11,17 +11,18 @@ full scan and an L-shaped outline that wraps the core's box-test unit.
 
 ![itc_top after placement, the four banks and the predictor column in blue (run R15)](runs/itc_top_place.png)
 
-The design is **not signed off**. The bank has been taken to GDS and hand-off views
-and through a whole sign-off run (run R16), which fails. Repair now follows global
-routing, and an ECO stage swaps cells on failing setup paths to SLVT, so the routed
-bank misses setup by 107.6 ps at SS on 8 endpoints against 684.5 ps in R14, with hold
-met. Its global routing still leaves 328 gcells of overflow in the band above the
-middle channel, and the detailed router, cut at 4 iterations to finish within the
-session, leaves 4,463 markers, which sign-off reads as routing, DRC and LVS misses.
-The top is placed with its tree on views of the older R14 bank and globally routed
-with 678 gcells of overflow at the notch's inner corner (run R17). It is not
-detail-routed, so its GDS, its sign-off run, flat timing and the IR split are still
-ahead. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. Both levels are built from the RTL by make: run
+R19 rebuilt them on a new machine, and `make signoff` runs from a clean checkout. The
+bank is routed to GDS and hand-off views, and its sign-off run is SIGNOFF OPEN: 20
+checks pass, and routing, drc, lvs, slack, electrical, clocks and ir fail with the
+figures of run R16, which R19 reproduced to the last digit. Its global routing leaves
+328 gcells of overflow after repair in the band above the middle channel, its detailed
+routing stops after 4 iterations with 4,463 markers, and setup misses by 107.6 ps at
+SS on 8 endpoints, with hold met. The top was detail-routed once on the R16 bank's
+views (run R18, first pass only, 36,591 markers), but its clock arrives up to 188 ps
+later on routed wires than the tree stage estimated, so it misses setup and hold after
+routing; the cause is traced in the record of R19. Every miss stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -45,20 +46,24 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | SLVT share | at most 25% of cells | bank 5.5% final, top 1.3% placed | R16, R17, `scripts/check_floorplan.tcl` |
 | Bank cells | 21,000 planned (corrected from 23,000) | 20,221 at synthesis, 20,950 placed | R04 |
 | Top cells | 40,000 planned (corrected from 16,000) | 41,047 at synthesis, 47,562 placed | R09 |
-| Mutants caught | at least 85% | 100% of the main draw (90% by the main bench alone), 85% of the control draw | `signoff run --only mutants` on e6c68e0 |
+| Mutants caught | at least 85% | bank: 28 of 30 (93.3%; 83.3% by the main bench alone), control draw 19 of 20 (95%; 90.0%) | R19, `signoff run` |
 | Coverage, lines and branches | at least 90% | 98.8% and 98.4% | `signoff run --only coverage` on 9e4ead8 and 26dd317 |
 | BIST on the gate netlists | all 42 macros pass within 20,000 cycles | 5,189 cycles from 4 starts, routed bank netlist in the top's tree netlist | R16, `make gate_bist` |
 | Gate simulation, top's synthesized netlist | every run from three random starts and all ones | 11 of 11 pass | `signoff run --only gatesim` on b555ba8 (final netlist not built) |
+| Gate simulation, routed bank netlist | every run from three random starts and all ones | 22 of 22 items (88 runs) pass | R19, `signoff run` |
 | Bank clock tree at SS and FF, func and bist | setup and hold met | setup +13.8 ps, hold +13.7 ps (estimated, placement parasitics) | R16 |
 | Bank clock insertion, extracted | balanced | rt_clk 287.4 to 396.6 ps at SS, 164.5 to 240.8 ps at FF, 453 buffers | R16, `make clock_report` |
-| Bank global routing | no overflow | 78 gcells after 40 iterations, 328 after repair (open) | R16 |
-| Bank detailed routing | no violation | 4,463 markers, router cut at 4 iterations (open) | R16 |
-| Bank setup and hold, sign-off | met in every mode and corner | setup -107.6 ps at SS in func and bist, hold met (estimated, open) | R16, `signoff run` |
-| Bank IR drop | 0.4% share | 0.82% VDD, 0.85% VSS (open) | R16, `signoff run` |
-| Bank sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 17 checks pass and 9 fail, each failing check since listed in `signoff/pending` | R16 |
-| Top clock tree, every mode at SS and FF | setup and hold met | setup -371.3 ps, hold -29.3 ps (estimated, views of R14) | R17 |
-| Top global routing | no overflow | 678 gcells after 15 iterations (open) | R17 |
-| Top detailed routing, GDS, sign-off, flat timing, IR split | as in the limits | not run | |
+| Bank global routing | no overflow | 78 gcells after 40 iterations, 328 after repair (open) | R16, R19 |
+| Bank detailed routing | no violation | 4,463 markers, router cut at 4 iterations (open) | R16, R19 |
+| Bank setup and hold, sign-off | met in every mode and corner | setup -107.6 ps at SS in func and bist, hold met (estimated, open) | R16, R19, `signoff run` |
+| Bank IR drop | 0.4% share | 0.82% VDD, 0.85% VSS (open) | R16, R19, `signoff run` |
+| Bank sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; routing, drc, lvs, slack, electrical, clocks and ir fail, each in `signoff/pending` | R19 |
+| Top clock tree, every mode at SS and FF | setup and hold met | setup -44.4 ps, hold +12.6 ps at FF (estimated, views of R16) | R18 |
+| Top global routing | no overflow | 678 gcells after 15 iterations (open); 320 on the R16 bank's views, 470 after repair | R17, R18 |
+| Top detailed routing | no violation | 36,591 markers after the router's first pass only (open) | R18 |
+| Top setup and hold after detailed routing | met in every mode and corner | setup -177.0 ps at SS, -268.3 ps after the ECO; hold -155.4 ps at FF (extracted, estimated, open) | R18 |
+| Top clock, routed against estimated | the tree's estimate holds | registers 4.5 to 188 ps later on global routes, 81.7 ps on average (probe, views of the bank's tree stage) | R19 record |
+| Top GDS, sign-off, flat timing, IR split | as in the limits | not yet run: R18's final stage was lost with its machine, R19 builds the top again | |
 
 The four-state reset simulation in Icarus passes: no control output of the top is
 unknown after reset (`make reset_sim`). Both protocol models pass, and each catches
@@ -88,7 +93,7 @@ coverage`: 98.8% of lines and 98.4% of branches on the top by its own bench,
 | `make gate_bist` | the bench's BIST test on the final netlists of both levels, and its bad case |
 | `make scan_sim`, `make clock_report` | the scan shift simulation and the skew and insertion delay of a level |
 | `make model`, `make model_bad` | the Murphi protocol models and their seeded faults (outside CI) |
-| `make signoff` | both levels from the RTL to GDS, the bank's views from its routed database, `signoff run` on each level and the project's own checks (not yet run) |
+| `make signoff` | both levels from the RTL to GDS, the bank's views from its routed database, `signoff run` on each level and the project's own checks (run R19) |
 | `bash .ci/run` | the landing checks |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a link to a
@@ -106,31 +111,36 @@ package.
 
 The routing misses stand in `signoff/pending` with their figures.
 
-- Three control mutants survive. Two change a register only where its value is already
-  forced (the drain counter's reset value, the BIST element counter at start) and one
-  changes `swap_ready` in the two cycles after `rt_rst_n` falls, before the interface
+- Three control mutants of the top's draw survive (`signoff run --only mutants` on
+  e6c68e0). Two change a register only where its value is already forced (the drain
+  counter's reset value, the BIST element counter at start) and one changes
+  `swap_ready` in the two cycles after `rt_rst_n` falls, before the interface
   specification requires reset values.
+- Two of the bank's 30 mutants and one of its 20 control mutants survive (R19): the
+  BIST engine's `rst_n` stuck at 1 in the bank's result logic and in the pending
+  table's order, and bit 0 of the replay queue's `issue_kind` stuck at 1. The main
+  bench alone catches 83.3% of the bank's draw, under the 85% that a release counts;
+  the fault bench brings it to 93.3%.
 - The BIST failure path is checked by a separate fault bench (`test=bist_faults`),
   which binds stuck cells into the SRAM models. Sign-off counts it for coverage and
   mutants but not at a release.
-- The bank's global routing leaves 328 gcells of overflow after repair, in the band
-  above its middle channel, and its detailed routing was cut at 4 iterations (R16).
-  The slow detailed route was stopped and run again by hand with the iteration limit,
-  outside make.
+- Neither level's detailed routing converges on the overflow that global routing
+  leaves, so make stops the router after 4 iterations on the bank and after its first
+  pass on the top (`DRT_END_ITER`, set for each level in the Makefile). The bank keeps
+  328 gcells of overflow after repair in the band above its middle channel and 4,463
+  router markers (R16, R19).
 - Timing repair against extracted parasitics stalls on the routed database, so the ECO
   stage only swaps cells to SLVT; hold buffers and slew repair after detailed routing
-  are not done.
-- The bank's sign-off gate simulation fails: the top's RTL checks around the bank
-  netlist fire from random starts, because they wait for `rst_n` but not for a first
-  reset. The gate-level BIST (`make gate_bist`) passes.
-- 17 of 30 bank mutants are caught by the top's bench (R16).
-- The top was built on views of the R14 bank. It must be built again on the routed
-  bank's views, and its global routing leaves 678 gcells at the notch's inner corner,
-  where the lookup pins, the miss sequencer and the predictor column meet (R17).
-  Timing repair after its global routing made no step in 25 minutes, so the top has
-  no detailed routing, GDS or sign-off run, and flat timing (`make flat_timing`) and
-  the IR split (`make ir_split`) have not run.
-- `make signoff` has not run from a clean checkout.
+  are not done. On the top (R18) the swaps made setup 91 ps worse, for a reason not
+  yet found.
+- Hold repair against global routes stalls at the top (every buffer rebuilds the
+  router's grid), so the top repairs only slew and capacitance after global routing.
+- The top's clock tree is built and its hold repaired on estimated clock wires, but
+  on global routes its registers' clock comes 4.5 to 188 ps later (81.7 ps on
+  average), built up over the depth of the register tree. That skew makes most of the
+  top's setup and hold misses after routing. The tree must be balanced and hold
+  repaired on routed clock wires (record of R19).
+- `make signoff` ran from a clean checkout in R19 (see its record for how far).
 - The locked limits give no budgets for the test ports, `hresetn` or any port in
   `shift`. The top's sign-off configuration adds its own `[[timing.port]]` rows for
   them, derived in the specification.
