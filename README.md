@@ -72,11 +72,18 @@ document).
 
 ## RTL freeze
 
-The RTL is frozen at commit b555ba8, the last that changed `rtl/`. From there
-on an RTL change needs a reason from a report, a review finding or a failing
-test, and the landing checks include the coverage run (`signoff run --only
-coverage`: 98.8% of lines and 98.4% of branches on the top by its own bench,
-118 s with three jobs).
+The RTL is frozen at commit b555ba8. From there on an RTL change needs a reason
+from a report, a review finding or a failing test, and the landing checks include
+the coverage run (`signoff run --only coverage`: 98.8% of lines and 98.4% of
+branches on the top by its own bench, 118 s with three jobs). Two changes have
+come since, both to simulation-only assertions, which synthesis does not read:
+
+- a2a87cb: the top's assertions wait for a first reset, since the bank's sign-off
+  gate simulation failed when they fired from random starts around the bank
+  netlist.
+- f51ece4: each of the predictor's assertion blocks holds its own first-reset
+  flag, since the design check's `rtl/tool_switches` item failed on a block that
+  held only the shared flag's declaration.
 
 ## Using the repository
 
