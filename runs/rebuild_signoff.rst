@@ -37,6 +37,15 @@ and setup at -108.4 ps at SS in func and bist after it (TNS -137.5 and
    * - ECO, fill and extraction, GDS, views
      - 6 minutes
 
+The bank's own checks on its final database, with the make of commit
+de37ad1, match R16's: the floorplan check passes every item (outline,
+macros and their orientation, halos, pin sides and layers, routing layers,
+8 chains of 537 or 538 flops, 0.2% apart); the clock report reads
+``rt_clk`` from 287.4 to 396.6 ps at SS and 164.5 to 240.8 ps at FF
+through 453 buffers, and fails on its bad case; the scan shift simulation
+of the routed netlist passes all 8 chains in 1,092 shift cycles without a
+mismatch, and fails on its three bad cases.
+
 A fault of make
 ---------------
 
@@ -46,6 +55,15 @@ that it called for the top took that from the environment. It was stopped
 within a minute, the bank's synthesis was run again (its netlist came out
 identical, so no later stage changed), and commit de37ad1 makes each
 level's folder follow ``LEVEL`` whatever the environment says.
+
+A second trap: the global-route stage's checksum holds ``ALLOW_OVERFLOW``,
+so a check run on the final database without ``ALLOW_OVERFLOW=1``, as
+``make clock_report_itc_bank`` was at first, counts the stage as changed and
+starts global routing again. That run was stopped within four minutes,
+before it wrote a database; the checksum file was written again with the
+build's settings and given back its earlier date, and the checks were run
+with ``ALLOW_OVERFLOW=1``. Every target that reads a routed database must
+be given the setting that built it.
 
 The top
 -------

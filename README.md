@@ -103,7 +103,10 @@ come since, both to simulation-only assertions, which synthesis does not read:
 | `make signoff` | both levels from the RTL to GDS, the bank's views from its routed database, `signoff run` on each level and the project's own checks (run R19) |
 | `bash .ci/run` | the landing checks |
 
-A stage is rebuilt when the content of its inputs changes. `build/` may be a link to a
+A stage is rebuilt when the content of its inputs changes, and its settings count as
+inputs: a target that reads a routed database (`clock_report`, `scan_sim`, `eco`,
+`final`) must be given the `ALLOW_OVERFLOW=1` that built it, or make starts global
+routing again. `build/` may be a link to a
 folder outside the checkout.
 
 ## Tools
