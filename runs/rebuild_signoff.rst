@@ -80,10 +80,43 @@ with placement parasitics at SS and FF:
    func fast setup WNS 116.6 TNS 0.0 hold WNS -76.7 TNS -71711.9
 
 before the hold stage that follows it, with the registers' mean ``rt_clk``
-arrival at 717.7 ps at SS and 441.3 ps at FF.
+arrival at 717.7 ps at SS and 441.3 ps at FF. The hold stage (53 minutes for
+func and bist, 3 for shift) left 10,816 HB cells and, on placement
+parasitics:
 
-This record was first committed while the top's hold stage ran. What the
-top's later stages gave is recorded here only where they finished.
+::
+
+   func slow setup WNS -44.4 TNS -48.7 hold WNS 13.9 TNS 0.0
+   func fast setup WNS 113.8 TNS 0.0 hold WNS 12.6 TNS 0.0
+   shift slow setup WNS 434.9 TNS 0.0 hold WNS 18.3 TNS 0.0
+
+Global routing then left 320 gcells of overflow after 15 iterations (32
+minutes), and read before its repair:
+
+::
+
+   func slow setup WNS -397.3 TNS -80795.4 hold WNS -136.2 TNS -35328.3
+   func fast setup WNS -172.3 TNS -369.7 hold WNS -121.8 TNS -87948.7
+
+Every figure so far equals R18's, so the top's flow repeats exactly on the
+R19 bank, whose views equal R16's. This record was committed while the
+top's repair after global routing ran; its detailed routing, ECO, GDS, the
+top's sign-off run, flat timing, the IR split, the gate-level BIST and the
+top's scan shift simulation had not run by then, and ``make signoff`` had
+not finished.
+
+A trial of hold repair on routed clock wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second build of the top (on the bank's tree-stage views) tried the cure
+that the clock probe below points to, outside make: global routing of the
+tree-stage database (5 iterations), the clock nets' parasitics from those
+routes written to SPEF for each corner, and the hold stage run again with
+placement estimates for every other net and that SPEF read over them. The
+pending table's clock pin then read 870.3 ps instead of 684.9 ps, and hold
+repair found 14,471 endpoints to repair against 8,851 on the estimate.
+That repair was still running when this record was committed, so the trial
+is not judged yet.
 
 Sign-off of the bank
 --------------------

@@ -21,8 +21,10 @@ routing stops after 4 iterations with 4,463 markers, and setup misses by 107.6 p
 SS on 8 endpoints, with hold met. The top was detail-routed once on the R16 bank's
 views (run R18, first pass only, 36,591 markers), but its clock arrives up to 188 ps
 later on routed wires than the tree stage estimated, so it misses setup and hold after
-routing; the cause is traced in the record of R19. Every miss stands in
-`signoff/pending` with its figure.
+routing; the cause is traced in the record of R19. R19 builds the top again on the
+R19 bank and repeats R18's figures exactly up to global routing; its detailed routing,
+GDS and sign-off run had not finished when the record was committed. Every miss stands
+in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -59,7 +61,7 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Bank IR drop | 0.4% share | 0.82% VDD, 0.85% VSS (open) | R16, R19, `signoff run` |
 | Bank sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; routing, drc, lvs, slack, electrical, clocks and ir fail, each in `signoff/pending` | R19 |
 | Top clock tree, every mode at SS and FF | setup and hold met | setup -44.4 ps, hold +12.6 ps at FF (estimated, views of R16) | R18 |
-| Top global routing | no overflow | 678 gcells after 15 iterations (open); 320 on the R16 bank's views, 470 after repair | R17, R18 |
+| Top global routing | no overflow | 678 gcells after 15 iterations (open); 320 on the routed bank's views, 470 after repair | R17, R18, R19 |
 | Top detailed routing | no violation | 36,591 markers after the router's first pass only (open) | R18 |
 | Top setup and hold after detailed routing | met in every mode and corner | setup -177.0 ps at SS, -268.3 ps after the ECO; hold -155.4 ps at FF (extracted, estimated, open) | R18 |
 | Top clock, routed against estimated | the tree's estimate holds | registers 4.5 to 188 ps later on global routes, 81.7 ps on average (probe, views of the bank's tree stage) | R19 record |
