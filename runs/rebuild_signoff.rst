@@ -100,10 +100,18 @@ minutes), and read before its repair:
 
 Every figure so far equals R18's, so the top's flow repeats exactly on the
 R19 bank, whose views equal R16's. This record was committed while the
-top's repair after global routing ran; its detailed routing, ECO, GDS, the
-top's sign-off run, flat timing, the IR split, the gate-level BIST and the
-top's scan shift simulation had not run by then, and ``make signoff`` had
-not finished.
+top's detailed routing ran. Repair after global routing put buffers on
+slew and capacitance misses, and incremental routing left 470 gcells of
+overflow, again as in R18:
+
+::
+
+   func slow setup WNS -305.9 TNS -74581.4 hold WNS -136.6 TNS -35617.7
+   func fast setup WNS -32.3 TNS -57.4 hold WNS -122.2 TNS -88467.6
+
+Its detailed routing had not ended by then; its ECO, GDS, the top's
+sign-off run, flat timing, the IR split, the gate-level BIST and the top's
+scan shift simulation had not run, and ``make signoff`` had not finished.
 
 A trial of hold repair on routed clock wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,8 +123,13 @@ routes written to SPEF for each corner, and the hold stage run again with
 placement estimates for every other net and that SPEF read over them. The
 pending table's clock pin then read 870.3 ps instead of 684.9 ps, and hold
 repair found 14,471 endpoints to repair against 8,851 on the estimate.
-That repair was still running when this record was committed, so the trial
-is not judged yet.
+It then inserted one buffer in func and stopped with hold at -185.9 ps
+(TNS -65,814 ps, ``RSZ-0064``), and three in bist: the worst endpoints,
+such as the miss sequencer's ``ret_data`` registers, are captured up to
+190 ps after their launch, and their data paths have no setup slack to
+give for that much delay. Hold repair cannot take up skew of that size, so
+the trial was stopped before global routing, and the cure must be in the
+tree: balance its branches on routed clock wires first.
 
 Sign-off of the bank
 --------------------
