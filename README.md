@@ -150,8 +150,9 @@ The routing misses stand in `signoff/pending` with their figures.
 - The top's clock tree is built and its hold repaired on estimated clock wires, but
   on global routes its registers' clock comes 4.5 to 188 ps later (81.7 ps on
   average), built up over the depth of the register tree. That skew makes most of the
-  top's setup and hold misses after routing. The tree must be balanced and hold
-  repaired on routed clock wires (record of R19).
+  top's setup and hold misses after routing. Hold repair on routed clock wires alone
+  stops at -185.9 ps, since the data paths have no setup slack to give (trial in R19),
+  so the tree's branches must be balanced on routed clock wires (record of R19).
 - `make signoff` ran from a clean checkout in R19 (see its record for how far).
 - The locked limits give no budgets for the test ports, `hresetn` or any port in
   `shift`. The top's sign-off configuration adds its own `[[timing.port]]` rows for
