@@ -130,7 +130,7 @@ $(B)/3_2_scan.odb: $(SUMS)/scan
 	@grep FLW-0014 $(B)/3_2_scan.log
 
 $(SUMS)/place: $(B)/3_2_scan.odb FORCE
-	$(call checksum,$< flow/place.tcl $(wildcard flow/$(LEVEL)/place.tcl) $(COMMON) $(SDC_DIR)/$(LEVEL)_func.sdc $(BLOCK_VIEWS),LEVEL TIMING_REPAIR,openroad -version;)
+	$(call checksum,$< flow/place.tcl $(wildcard flow/$(LEVEL)/place.tcl flow/$(LEVEL)/ports.tcl) $(COMMON) $(SDC_DIR)/$(LEVEL)_func.sdc $(BLOCK_VIEWS),LEVEL TIMING_REPAIR,openroad -version;)
 
 $(B)/3_place.odb: $(SUMS)/place
 	$(call run,3_place,PLACE_STEP=detail MODE=func $(OPENROAD) flow/place.tcl)

@@ -37,5 +37,9 @@ if {$floating} {
 # Only fixed instances are judged here. The place stage checks every cell.
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
+# Every rail is fed within 10 um of each point on it; the straps stand
+# 5.4 um apart on M5.
+source [file join $flow_dir .. scripts check_rails.tcl]
+check_rail_feeds 10.0
 
 write_db $out/2_pdn.odb

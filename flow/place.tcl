@@ -57,6 +57,12 @@ switch $step {
     set_parasitics
     set_dont_use $dont_use
 
+    # The level's port buffers, ahead of electrical repair
+    set port_script $flow_dir/$level/ports.tcl
+    if {[file exists $port_script]} {
+      source $port_script
+    }
+
     # Electrical repair runs before the constraints are read. Under func's
     # case analysis the BIST broadcast nets are constant, so repair would
     # leave them unbuffered for bist mode.

@@ -57,7 +57,11 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
+# M7 pairs stand 5.4 um apart, half the M6 pitch. An own drop estimate on
+# the placed R21 top (uniform cell power, 64 mW a bank, feeds under the
+# bumps) put the banks' worst VDD drop at 74.5 mV with 10.8 um and at
+# 56.8 mV with 5.4 um; M8 and M9 made up under 1 mV of it.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 
 # M6 straps over the banks' data rows are widened, because those rows draw
 # about 1.9 W/mm2 through the banks' M5 supply pins. The data row is the
@@ -126,10 +130,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # BANKS
 # Each bank's supply pins are its M5 straps. The top's M6 straps cross them
-# and drop vias onto them. The halo is the floorplan's.
+# and drop vias onto them.
+# The grid's halo below and above a bank is half the floorplan's. With the
+# whole halo, the core's M5 straps were cut back past the first rail above
+# the south banks, whose via would have stood 9 nm inside the halo, and that
+# VSS rail (y = 126.36 um) was fed only from its ends, 574 um apart: the
+# sign-off drop check read 385 mV at its middle in run R21.
 set macro_halo 2.16
+set rail_halo [expr {$macro_halo / 2}]
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells itc_bank \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo $rail_halo $macro_halo $rail_halo]
 add_pdn_connect -grid bank -layers {M5 M6}
 
 # PREDICTOR MACROS
