@@ -57,10 +57,11 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# M7 pairs stand 5.4 um apart, half the M6 pitch. An own drop estimate on
-# the placed R21 top (uniform cell power, 64 mW a bank, feeds under the
-# bumps) put the banks' worst VDD drop at 74.5 mV with 10.8 um and at
-# 56.8 mV with 5.4 um; M8 and M9 made up under 1 mV of it.
+# M7 pairs stand 5.4 um apart, half the M6 pitch. The own drop estimate
+# (scripts/ir_estimate.tcl) on the placed R21 top put the banks' worst VDD
+# drop at 74.5 mV with 10.8 um and at 57.4 mV with 5.4 um. Made ideal one
+# at a time, M8 and M9 took off under 1 mV and M5, the banks' pin straps,
+# most of it (the estimate draws a bank's current at its centre line).
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 
 # M6 straps over the banks' data rows are widened, because those rows draw
