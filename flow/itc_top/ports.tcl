@@ -12,8 +12,10 @@
 #   the banks' scan_out pins.
 # Each buffer stands on its load's or its driver's place, and detailed
 # placement legalizes it there; one on a bank pin moves out past the halo.
-# Its instance is kept from repair, which would otherwise be free to remove
-# it again.
+# The net between port and buffer is kept from repair, which would otherwise
+# be free to remove the buffer again; repair works on the buffer's other
+# side. (Kept on the buffer instance instead, hold repair stopped on the
+# scan_in ports with RSZ-3009, having no load it could buffer.)
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set port_exempt {rt_clk hclk scan_en}
@@ -72,7 +74,7 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $buffered_net
     port_buffer_place $buffer [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-    $buffer setDoNotTouch 1
+    $port_net setDoNotTouch 1
     incr input_buffers
   } elseif {[$bterm getIoType] eq "OUTPUT"} {
     set driver ""
@@ -97,7 +99,7 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm Y] connect $port_net
     lassign [iterm_center $driver] x y
     port_buffer_place $buffer $x $y
-    $buffer setDoNotTouch 1
+    $port_net setDoNotTouch 1
     incr output_buffers
   } else {
     error "port $name is neither an input nor an output"
