@@ -297,3 +297,15 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - 54,162 (final)
      - 8,693 (final)
      - `R21 <scan_order.rst>`_
+   * - R22
+     - 8053e9e, d72269f (make, from the grid stage)
+     - itc_top
+     - grid with the rail above the south banks fed and M7 pairs at 5.4 um, a buffer at each switching port; on R21's bank; started on the session's last hours and not finished when recorded
+     - not reached
+     - not reached
+     - -104.7 (worst corner, tree stage, before hold repair, 9,075 endpoints)
+     - not reached
+     - not reached
+     - not counted
+     - not counted
+     - `R22 <ir_grid.rst>`_

@@ -26,7 +26,16 @@ band, are clocked up to 204 ps after their neighbours. R21 ran with a scan order
 clock leaf, which cut the top's hold cells from 10,318 to 3,959 but was taken out of
 the flow again after it left hold and overflow worse on global routes (record of
 R21). Sign-off's IR check had fed the top only at its die-edge supply pins; it now
-feeds each bump under its pad, and the top still drops 10.8% on VDD and 55% on VSS.
+feeds each bump under its pad, and R21's top still dropped 10.8% on VDD and 55% on VSS.
+The VSS figure came from one rail, the first above the south banks, which the grid fed
+only from its ends; the grid stage now halves the banks' grid halo above and below,
+feeds that rail, and stops on any rail fed from farther than 10 um
+(`scripts/check_rails.tcl`). Over the banks the check draws each bank's current at its
+centre line, and an own estimate (`scripts/ir_estimate.tcl`) gives 57.4 mV at a bank
+on the present grid, with M7 pairs at 5.4 um (record `runs/ir_grid.rst`). A buffer now
+stands at each switching port of the top (`flow/itc_top/ports.tcl`). Run R22, with both
+changes, had reached the top's tree stage when this was written, so no sign-off figure
+rests on them yet.
 Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -75,7 +84,7 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Scan shift of the routed top netlist | every chain shifts without a mismatch | 38 of 38 chains, 3,874 shift cycles | R19, R21, `make scan_sim` |
 | Flat timing, both levels, extracted | met in every mode and corner | setup -103.0 ps at SS; hold -156.7 ps at SS, -115.2 ps at FF (open; R19: -195.7, -263.6, -200.0) | R21, `make flat_timing` |
 | Top gate simulation and coverage, routed netlist | as in the limits | gatesim 22 of 22; lines 98.9%, branches 98.5% | R21, `signoff run` |
-| IR split | bank 0.4%, top 1.6%, sum at most 2% | not met and not run as a split: bank 0.82% VDD, 0.85% VSS; top 10.8% VDD and 55.0% VSS fed under the bump pads (`make bump_sources`), with a badly joined VSS region not yet found | R21, `signoff run --only ir` |
+| IR split | bank 0.4%, top 1.6%, sum at most 2% | not met and not run as a split: bank 0.82% VDD, 0.85% VSS; top 10.8% VDD and 55.0% VSS fed under the bump pads (`make bump_sources`); the VSS figure is one rail fed from its ends, fed in R22's grid; own estimate on R22's grid 57.4 mV VDD at u_bank3 (estimate, not sign-off) | R21, `signoff run --only ir`; `runs/ir_grid.rst` |
 
 The four-state reset simulation in Icarus passes: no control output of the top is
 unknown after reset (`make reset_sim`). Both protocol models pass, and each catches
@@ -112,6 +121,8 @@ come since, both to simulation-only assertions, which synthesis does not read:
 | `make gate_bist` | the bench's BIST test on the final netlists of both levels, and its bad case |
 | `make scan_sim`, `make clock_report` | the scan shift simulation and the skew and insertion delay of a level |
 | `make bump_sources` | the top's supply feed points under each bump pad for sign-off's IR check, and its bad case |
+| `RAILS_DB=… openroad -exit -no_init scripts/check_rails.tcl` | the rail feed check of the grid stage on any database (fails on R21's top grid) |
+| `IR_DB=… IR_NET=VDD IR_OUT=… openroad -exit -no_init scripts/ir_estimate.tcl` | an own drop estimate for comparing grid variants (not sign-off's check) |
 | `make model`, `make model_bad` | the Murphi protocol models and their seeded faults (outside CI) |
 | `make signoff` | both levels from the RTL to GDS, the bank's views from its routed database, `signoff run` on each level and the project's own checks (run R19) |
 | `bash .ci/run` | the landing checks |
