@@ -34,8 +34,9 @@ feeds that rail, and stops on any rail fed from farther than 10 um
 centre line, and an own estimate (`scripts/ir_estimate.tcl`) gives 57.4 mV at a bank
 on the present grid, with M7 pairs at 5.4 um (record `runs/ir_grid.rst`). A buffer now
 stands at each switching port of the top (`flow/itc_top/ports.tcl`). Run R22, with both
-changes, had reached the top's tree stage when this was written, so no sign-off figure
-rests on them yet.
+changes, passed the top's tree stage (setup -33.0 ps at SS, hold +10.2 ps at SS and
++10.0 ps at FF, 10,343 hold cells, placement estimates) and was in global routing when
+this was written, so no sign-off figure rests on them yet.
 Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
