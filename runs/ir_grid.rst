@@ -35,6 +35,12 @@ banks is now half the floorplan's (1.08 um), while rows still start at
    VDD: 1010 rail segments, farthest point 4.27 um from a via to M3
    VSS: 1010 rail segments, farthest point 4.18 um from a via to M3
 
+The own estimate described below, on VSS, read the worst point at
+114.3 mV on that rail (u_miss_seq.ret_data registers at y = 126.36 um)
+on R21's placed top, and 50.7 mV on R22's placed top, where the worst
+points are now the banks (u_bank1 50.7 mV, u_bank3 47.6 mV) and no cell
+of the top.
+
 The rail check runs in every grid stage from now on, at both levels (the
 bank's grid: 5.30 and 5.11 um), and stops the stage past 10 um; on R21's
 grid it fails, as shown above.
