@@ -35,8 +35,10 @@ centre line, and an own estimate (`scripts/ir_estimate.tcl`) gives 57.4 mV at a 
 on the present grid, with M7 pairs at 5.4 um (record `runs/ir_grid.rst`). A buffer now
 stands at each switching port of the top (`flow/itc_top/ports.tcl`). Run R22, with both
 changes, passed the top's tree stage (setup -33.0 ps at SS, hold +10.2 ps at SS and
-+10.0 ps at FF, 10,343 hold cells, placement estimates) and was in global routing when
-this was written, so no sign-off figure rests on them yet.
++10.0 ps at FF, 10,343 hold cells, placement estimates). Its global routing left 362
+gcells of overflow after 15 iterations (R21: 522), again at the notch's inner corner, with
+setup -361.3 ps at SS and hold -63.6 ps at SS and -49.0 ps at FF before repair; it was in
+repair when this was written, so no sign-off figure rests on the new grid or buffers yet.
 Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
