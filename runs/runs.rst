@@ -301,10 +301,10 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - 8053e9e, d72269f (make, from the grid stage)
      - itc_top
      - grid with the rail above the south banks fed and M7 pairs at 5.4 um, a buffer at each switching port; on R21's bank; started on the session's last hours and not finished when recorded
-     - -33.0 (slow, tree stage, after hold repair; R21 -44.4); -361.3 on global routes before repair
-     - -48.8 (tree stage); -36,143 on global routes before repair
-     - +10.2 (slow), +10.0 (fast), tree stage; 10,343 hold cells (R21 3,959 with the scan order by clock leaf, R19 10,318); -63.6 (slow), -49.0 (fast) on global routes before repair
-     - 362 gcells after 15 iterations (R21 522), within 10 um of the inner corner, some in gcells of no capacity by the lookup response pins
+     - -33.0 (slow, tree stage, after hold repair; R21 -44.4); -361.3 on global routes before repair, -264.5 after (fill_valid to fill_id registers; R21 -191.8)
+     - -48.8 (tree stage); -36,143 on global routes before repair, -13,716 after (R21 -30.6k)
+     - +10.2 (slow), +10.0 (fast), tree stage; 10,343 hold cells (R21 3,959 with the scan order by clock leaf, R19 10,318); -63.6 (slow), -49.0 (fast) on global routes before repair, -63.6 (slow) and -46.7 (fast) after (R21 -107.7, -91.5)
+     - 362 gcells after 15 iterations (R21 522), 451 after repair (R21 637), within 10 um of the inner corner, some in gcells of no capacity by the lookup response pins
      - not reached
      - not counted
      - not counted

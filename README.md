@@ -37,8 +37,11 @@ stands at each switching port of the top (`flow/itc_top/ports.tcl`). Run R22, wi
 changes, passed the top's tree stage (setup -33.0 ps at SS, hold +10.2 ps at SS and
 +10.0 ps at FF, 10,343 hold cells, placement estimates). Its global routing left 362
 gcells of overflow after 15 iterations (R21: 522), again at the notch's inner corner, with
-setup -361.3 ps at SS and hold -63.6 ps at SS and -49.0 ps at FF before repair; it was in
-repair when this was written, so no sign-off figure rests on the new grid or buffers yet.
+setup -361.3 ps at SS and hold -63.6 ps at SS and -49.0 ps at FF before repair. After
+repair it read 451 gcells (R21: 637), setup -264.5 ps at SS (fill_valid to the fill_id
+registers; TNS -13.7 ns against R21's -30.6 ns) and hold -63.6 ps at SS and -46.7 ps at FF
+(R21: -107.7 and -91.5). It was in detailed routing when this was written, so no sign-off
+figure rests on the new grid or buffers yet.
 Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -76,7 +79,7 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Bank IR drop | 0.4% share | 0.82% VDD, 0.85% VSS (open) | R16, R19, `signoff run` |
 | Bank sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 19 checks pass; routing, drc, lvs, slack, electrical, clocks and ir fail, each in `signoff/pending`; lock was not compared in that checkout, which had no lock folder beside it (20 pass with it in R19) | R21 |
 | Top clock tree, every mode at SS and FF | setup and hold met | setup -44.4 ps, hold +13.9 ps at SS and +6.0 ps at FF, 3,959 hold cells (estimated; 10,318 hold cells in R18 and R19) | R21 |
-| Top global routing | no overflow | 522 gcells after 15 iterations, 637 after repair (open); 320 and 445 in R20 | R20, R21 |
+| Top global routing | no overflow | 362 gcells after 15 iterations, 451 after repair (open; R21 522 and 637, R20 320 and 445) | R20, R21, R22 |
 | Top detailed routing | no violation | 38,115 markers after the router's first pass only (open) | R21 |
 | Top setup and hold after detailed routing | met in every mode and corner | setup -292.7 ps at SS after the first pass, -190.6 ps (TNS -7,858) after the ECO's 4,219 SLVT swaps; hold -147.8 ps at SS, -122.6 ps at FF; shift hold -82.9 ps at SS (extracted, estimated, open) | R21 |
 | Top clock, routed against estimated | the tree's estimate holds | registers 4.5 to 188 ps later on global routes, 81.7 ps on average (probe, views of the bank's tree stage) | R19 record |
