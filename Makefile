@@ -529,30 +529,70 @@ gate_bist_bad:
 # Both levels from the RTL to GDS, the bank's views from its routed database,
 # the command on each level whole, then the project's own checks. Every check
 # runs even when one before it fails, and the target fails at the end if any
-# did. The builds themselves stop the target when a stage fails.
+# did or did not run. The builds themselves stop the target when a stage
+# fails.
+#
+# The checks run side by side, SIGNOFF_PARALLEL at a time: the bank's
+# sign-off run and its own checks beside the top's build, and the top's
+# beside each other. Checks that call make on one level run one after the
+# other, since each such make rewrites that level's checksum files. Each
+# check's exit status and log go to SIGNOFF_OUT/status.
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_PARALLEL ?= 4
+SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
 SIGNOFF_CHECKS := signoff_itc_bank signoff_itc_top check_bank_final check_top \
   clock_report_itc_bank clock_report_itc_top scan_sim_itc_bank scan_sim_itc_top \
   reset_sim bench_targets_final gate_bist flat_timing ir_split
-.PHONY: signoff signoff_builds $(SIGNOFF_CHECKS)
+SIGNOFF_RECORD ?= --record
+STATUS_TARGETS := $(foreach check,$(SIGNOFF_CHECKS),status_$(check))
+.PHONY: signoff signoff_all signoff_builds signoff_bank_build signoff_top_build $(SIGNOFF_CHECKS) $(STATUS_TARGETS)
 
-signoff: signoff_builds
-	@status=0; failed=; \
+signoff:
+	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff_all; build=$$?; \
+	status=0; failed=; missing=; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	  if test ! -f $(SIGNOFF_STATUS)/$$check; then status=1; missing="$$missing $$check"; \
+	  elif test "$$(cat $(SIGNOFF_STATUS)/$$check)" != 0; then status=1; failed="$$failed $$check"; fi; \
 	done; \
+	test $$build -eq 0 || { status=1; echo "make signoff: a build failed"; }; \
+	test -z "$$missing" || echo "make signoff: not run:$$missing"; \
 	if test $$status -eq 0; then echo "make signoff: every check passed"; else echo "make signoff: failed:$$failed"; fi; \
 	exit $$status
 
+signoff_all: $(STATUS_TARGETS)
+
+$(STATUS_TARGETS): status_%:
+	@mkdir -p $(SIGNOFF_STATUS)
+	@echo "$*: started $$(date +%H:%M:%S)"
+	@$(MAKE) --no-print-directory $* > $(SIGNOFF_STATUS)/$*.log 2>&1; \
+	status=$$?; echo $$status > $(SIGNOFF_STATUS)/$*; \
+	echo "$*: exit $$status at $$(date +%H:%M:%S)"; tail -3 $(SIGNOFF_STATUS)/$*.log
+
+# Order: bank checks after the bank's build, top checks after the top's,
+# one level's make calls in turn, and the checks that read the sign-off
+# reports after those runs.
+status_signoff_itc_bank status_check_bank_final status_clock_report_itc_bank: signoff_bank_build
+status_scan_sim_itc_bank: status_clock_report_itc_bank
+status_signoff_itc_top status_check_top status_clock_report_itc_top status_gate_bist status_flat_timing: signoff_top_build
+status_scan_sim_itc_top: status_clock_report_itc_top
+status_bench_targets_final: status_signoff_itc_top
+status_ir_split: status_signoff_itc_top status_signoff_itc_bank
+
 # The iteration limit goes down as given, so that each level takes its own.
-signoff_builds:
+signoff_builds: signoff_top_build
+
+signoff_bank_build:
 	$(MAKE) LEVEL=itc_bank DRT_END_ITER=$(DRT_END_ITER_ARG) gds
 	$(MAKE) bank_views VIEW_SOURCE=6_final DRT_END_ITER=$(DRT_END_ITER_ARG)
+
+signoff_top_build: signoff_bank_build
 	$(MAKE) LEVEL=itc_top DRT_END_ITER=$(DRT_END_ITER_ARG) gds
 
 signoff_itc_bank signoff_itc_top: signoff_%:
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(NUM_THREADS) > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/$*.log 2>&1; \
 	status=$$?; grep -E "^SIGNOFF" $(SIGNOFF_OUT)/$*.log; \
 	test $$status -eq 0 && grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$*.log
 
