@@ -300,12 +300,12 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
    * - R22
      - 8053e9e, d72269f (make, from the grid stage)
      - itc_top
-     - grid with the rail above the south banks fed and M7 pairs at 5.4 um, a buffer at each switching port; on R21's bank; started on the session's last hours and not finished when recorded
-     - -33.0 (slow, tree stage, after hold repair; R21 -44.4); -361.3 on global routes before repair, -264.5 after (fill_valid to fill_id registers; R21 -191.8)
-     - -48.8 (tree stage); -36,143 on global routes before repair, -13,716 after (R21 -30.6k)
-     - +10.2 (slow), +10.0 (fast), tree stage; 10,343 hold cells (R21 3,959 with the scan order by clock leaf, R19 10,318); -63.6 (slow), -49.0 (fast) on global routes before repair, -63.6 (slow) and -46.7 (fast) after (R21 -107.7, -91.5)
-     - 362 gcells after 15 iterations (R21 522), 451 after repair (R21 637), within 10 um of the inner corner, some in gcells of no capacity by the lookup response pins
-     - not reached
-     - not counted
-     - not counted
-     - `R22 <ir_grid.rst>`_
+     - grid with the rail above the south banks fed and M7 pairs at 5.4 um, a buffer at each switching port; on R21's bank; routed (first pass only), ECO, fill, GDS, sign-off run (SIGNOFF FAIL, 20 pass) and own checks
+     - -95.5 after ECO, -261.6 before (extracted; R21 -190.6); sign-off -95.0; tree stage -33.0; -264.5 on global routes after repair
+     - -1,558 after ECO (R21 -7,858)
+     - -110.8 (slow), -81.4 (fast, extracted; R21 -147.8, -122.6); tree stage +10.2 and +10.0 with 10,343 hold cells
+     - 362 gcells after 15 iterations (R21 522), 451 after repair (R21 637), most of it within 30 um of the inner corner or inside the notch
+     - 38,194 router markers
+     - 60,750 (final)
+     - 9,369 (sign-off count)
+     - `R22 <top_signoff_r22.rst>`_, `grid <ir_grid.rst>`_

@@ -185,10 +185,12 @@ scheme = "qualified"
 from = ["u_regs.read_data"]
 reason = "read data changes only when the rt side performs an access, and the front end takes it only once it has seen the acknowledge"
 
-# Chain 0 ends on the front end's last hrdata flop, which drives scan_out[0]
-# directly. Its budget is on rt_clk, which also clocks that flop in shift.
+# Chain 0 ends on one of the front end's hrdata flops, which drives
+# scan_out[0] directly. Which bit comes last follows the placement (bit 31 in
+# run R21, bit 27 in R22). Its budget is on rt_clk, which also clocks that
+# flop in shift.
 [[crossing]]
 scheme = "other"
-from = ["ahb_hrdata[31]"]
+from = ["ahb_hrdata"]
 to = ["scan_out"]
 reason = "end of scan chain 0; the port carries data only in shift, where the front end is clocked by rt_clk through the register port's clock mux"

@@ -9,39 +9,26 @@ prefetch predictor, the AHB-Lite register port and the test controller. It is bu
 ASAP7 for `rt_clk` at 1.0 GHz at SS (0.63 V, 100 C), with 42 SRAMs behind BIST collars,
 full scan and an L-shaped outline that wraps the core's box-test unit.
 
-![itc_top after routing, the four banks and the predictor macros in blue, the top's cells in orange (run R21)](runs/itc_top_route.png)
+![itc_top after routing, the four banks and the predictor macros in blue, the top's cells in orange (run R22)](runs/itc_top_route.png)
 
-The design is **not signed off**. Both levels are built from the RTL by make. Run
-R21 rebuilt both on a new machine: the bank came out as in R16 and R19 to the last
-digit, and its sign-off run is SIGNOFF OPEN with routing, drc, lvs, slack,
-electrical, clocks and ir failing. Its global routing leaves 328 gcells of overflow
-after repair in the band above the middle channel, its detailed routing stops after 4
-iterations with 4,463 markers, and setup misses by 107.6 ps at SS on 8 endpoints,
-with hold met. The top is routed and streamed to GDS with the four bank instances
-(R21, detailed routing cut after its first pass with 38,115 markers). After the ECO
-it misses setup by 190.6 ps at SS (TNS -7,858 ps) and hold by 147.8 ps at SS and
-122.6 ps at FF, against 177.0, 181.2 and 155.4 ps in R19. The hold misses are skew
-that the routed clock adds: the `fill_data` registers, whose leaf nets span the
-band, are clocked up to 204 ps after their neighbours. R21 ran with a scan order by
-clock leaf, which cut the top's hold cells from 10,318 to 3,959 but was taken out of
-the flow again after it left hold and overflow worse on global routes (record of
-R21). Sign-off's IR check had fed the top only at its die-edge supply pins; it now
-feeds each bump under its pad, and R21's top still dropped 10.8% on VDD and 55% on VSS.
-The VSS figure came from one rail, the first above the south banks, which the grid fed
-only from its ends; the grid stage now halves the banks' grid halo above and below,
-feeds that rail, and stops on any rail fed from farther than 10 um
-(`scripts/check_rails.tcl`). Over the banks the check draws each bank's current at its
-centre line, and an own estimate (`scripts/ir_estimate.tcl`) gives 57.4 mV at a bank
-on the present grid, with M7 pairs at 5.4 um (record `runs/ir_grid.rst`). A buffer now
-stands at each switching port of the top (`flow/itc_top/ports.tcl`). Run R22, with both
-changes, passed the top's tree stage (setup -33.0 ps at SS, hold +10.2 ps at SS and
-+10.0 ps at FF, 10,343 hold cells, placement estimates). Its global routing left 362
-gcells of overflow after 15 iterations (R21: 522), again at the notch's inner corner, with
-setup -361.3 ps at SS and hold -63.6 ps at SS and -49.0 ps at FF before repair. After
-repair it read 451 gcells (R21: 637), setup -264.5 ps at SS (fill_valid to the fill_id
-registers; TNS -13.7 ns against R21's -30.6 ns) and hold -63.6 ps at SS and -46.7 ps at FF
-(R21: -107.7 and -91.5). It was in detailed routing when this was written, so no sign-off
-figure rests on the new grid or buffers yet.
+The design is **not signed off**. Both levels are built from the RTL by make, and both
+have been through the whole sign-off command. The bank (R21, the same to the last digit
+as R16 and R19) is SIGNOFF OPEN: its global routing leaves 328 gcells of overflow after
+repair in the band above its middle channel, its detailed routing stops after 4
+iterations with 4,463 markers, setup misses by 107.6 ps at SS on 8 endpoints, and
+routing, drc, lvs, slack, electrical, clocks and ir fail. The top (R22) is routed with
+the router's first pass only and streamed to GDS with the four bank instances. Its
+sign-off run gives SIGNOFF FAIL with 20 checks passed: setup misses by 95.0 ps and hold
+by 110.8 ps at SS and 80.9 ps at FF, the clock's port skew is 79.1 ps against 50 ps, the
+drop is 8.35% on VDD and 7.24% on VSS against the top's 1.6% share, 38,194 router
+markers stand after the first pass, and crossings failed on a chain end that the list
+named by the wrong bit (fixed in the list since). Most of the top's misses come from
+two causes. The clock on routed wires comes later than the tree's estimate, unevenly
+over the tree's depth (rt_clk spread 336 ps at SS), and global routing leaves overflow
+at the notch's inner corner, where the lookup ports' response wires meet (record of
+R22). The supply grid feeds every rail within 10 um (`scripts/check_rails.tcl`) and an
+own drop estimate (`scripts/ir_estimate.tcl`) agrees with the check within 1.1 mV on R22; over
+the banks the check draws each bank's current at its centre line.
 Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -63,12 +50,12 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Channels between banks | at most 12 um | 11.958 um | R09, `make check_top` |
 | Scan chains | 8 per bank, 6 at the top, within 5% | 8 of 537 or 538 (0.2%), 6 of 1,928 or 1,929 (0.05%) | R16, R17 |
 | Scan shift of the routed bank netlist | every chain shifts without a mismatch | 8 of 8 | R16, `make scan_sim` |
-| SLVT share | at most 25% of cells | bank 5.5% final, top 8.5% final | R16, R21, `scripts/check_floorplan.tcl`, `make check_top` |
+| SLVT share | at most 25% of cells | bank 5.5% final, top 5.3% final | R16, R22, `scripts/check_floorplan.tcl`, `scripts/check_top_floorplan.tcl` |
 | Bank cells | 21,000 planned (corrected from 23,000) | 20,221 at synthesis, 20,950 placed | R04 |
 | Top cells | 40,000 planned (corrected from 16,000) | 41,047 at synthesis, 47,562 placed | R09 |
 | Mutants caught | at least 85% | bank: 28 of 30 (93.3%; 83.3% by the main bench alone), control draw 19 of 20 (95%; 90.0%) | R19, `signoff run` |
 | Coverage, lines and branches | at least 90% | 98.8% and 98.4% | `signoff run --only coverage` on 9e4ead8 and 26dd317 |
-| BIST on the gate netlists | all 42 macros pass within 20,000 cycles | 5,189 cycles from 4 starts, routed netlists of both levels | R21, `make gate_bist` |
+| BIST on the gate netlists | all 42 macros pass within 20,000 cycles | 5,189 cycles from 4 starts, routed netlists of both levels | R21, R22, `make gate_bist` |
 | Gate simulation, top's synthesized netlist | every run from three random starts and all ones | 11 of 11 pass | `signoff run --only gatesim` on b555ba8 (final netlist not built) |
 | Gate simulation, routed bank netlist | every run from three random starts and all ones | 22 of 22 items (88 runs) pass | R19, `signoff run` |
 | Bank clock tree at SS and FF, func and bist | setup and hold met | setup +13.8 ps, hold +13.7 ps (estimated, placement parasitics) | R16 |
@@ -78,19 +65,19 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Bank setup and hold, sign-off | met in every mode and corner | setup -107.6 ps at SS in func and bist, hold met (estimated, open) | R16, R19, `signoff run` |
 | Bank IR drop | 0.4% share | 0.82% VDD, 0.85% VSS (open) | R16, R19, `signoff run` |
 | Bank sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 19 checks pass; routing, drc, lvs, slack, electrical, clocks and ir fail, each in `signoff/pending`; lock was not compared in that checkout, which had no lock folder beside it (20 pass with it in R19) | R21 |
-| Top clock tree, every mode at SS and FF | setup and hold met | setup -44.4 ps, hold +13.9 ps at SS and +6.0 ps at FF, 3,959 hold cells (estimated; 10,318 hold cells in R18 and R19) | R21 |
+| Top clock tree, every mode at SS and FF | setup and hold met | setup -33.0 ps, hold +10.2 ps at SS and +10.0 ps at FF, 10,343 hold cells (estimated) | R22 |
 | Top global routing | no overflow | 362 gcells after 15 iterations, 451 after repair (open; R21 522 and 637, R20 320 and 445) | R20, R21, R22 |
-| Top detailed routing | no violation | 38,115 markers after the router's first pass only (open) | R21 |
-| Top setup and hold after detailed routing | met in every mode and corner | setup -292.7 ps at SS after the first pass, -190.6 ps (TNS -7,858) after the ECO's 4,219 SLVT swaps; hold -147.8 ps at SS, -122.6 ps at FF; shift hold -82.9 ps at SS (extracted, estimated, open) | R21 |
+| Top detailed routing | no violation | 38,194 markers after the router's first pass only (open; R21 38,115) | R22 |
+| Top setup and hold after detailed routing | met in every mode and corner | setup -95.5 ps at SS (TNS -1,558) after the ECO's 2,947 SLVT swaps, -261.6 ps before; hold -110.8 ps at SS, -81.4 ps at FF (extracted, estimated, open; R21 -190.6, -147.8, -122.6) | R22 |
 | Top clock, routed against estimated | the tree's estimate holds | registers 4.5 to 188 ps later on global routes, 81.7 ps on average (probe, views of the bank's tree stage) | R19 record |
-| Top clock insertion, extracted | balanced | rt_clk 586.1 to 996.7 ps at SS, 407.4 to 669.3 ps at FF, 1,437 buffers; hclk 154.2 to 200.0 ps at SS | R21, `make clock_report` |
-| Top GDS | the top with the four bank instances | streamed, 3,473,367 instances | R21, `make gds` |
-| Top sign-off run | SIGNOFF PASS | R21 run stopped before clocks, routing, levels and the constraint checks reported: 16 checks pass (crossings 10 of 10 among them); lvs (1,727 shorts), drc, ir, slack and electrical fail, each in `signoff/pending`. R19's whole run: SIGNOFF FAIL, 20 pass | R19, R21 |
-| Top floorplan check, routed | every item | passes; SLVT 4,600 of 54,162 cells (8.5%) | R21, `make check_top` on the final database |
-| Scan shift of the routed top netlist | every chain shifts without a mismatch | 38 of 38 chains, 3,874 shift cycles | R19, R21, `make scan_sim` |
-| Flat timing, both levels, extracted | met in every mode and corner | setup -103.0 ps at SS; hold -156.7 ps at SS, -115.2 ps at FF (open; R19: -195.7, -263.6, -200.0) | R21, `make flat_timing` |
-| Top gate simulation and coverage, routed netlist | as in the limits | gatesim 22 of 22; lines 98.9%, branches 98.5% | R21, `signoff run` |
-| IR split | bank 0.4%, top 1.6%, sum at most 2% | not met and not run as a split: bank 0.82% VDD, 0.85% VSS; top 10.8% VDD and 55.0% VSS fed under the bump pads (`make bump_sources`); the VSS figure is one rail fed from its ends, fed in R22's grid; own estimate on R22's grid 57.4 mV VDD at u_bank3 (estimate, not sign-off) | R21, `signoff run --only ir`; `runs/ir_grid.rst` |
+| Top clock insertion, extracted | balanced | rt_clk 587.4 to 923.4 ps at SS, 424.1 to 638.0 ps at FF, 1,487 buffers; hclk 138.5 to 174.0 ps at SS (R21: rt_clk 586.1 to 996.7 ps) | R22, `make clock_report` |
+| Top GDS | the top with the four bank instances | streamed, 3,466,312 instances | R22, `make gds` |
+| Top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; crossings failed on a chain end named by the wrong bit in the list (10 of 10 with the list mended, `--only crossings`), and routing, ir, drc, lvs, slack, clocks, electrical and levels are open, each in `signoff/pending` | R22, `runs/top_signoff_r22.rst` |
+| Top floorplan check, routed | every item | passes; SLVT 3,246 of 60,750 cells (5.3%) | R22, `scripts/check_top_floorplan.tcl` on the final database |
+| Scan shift of the routed top netlist | every chain shifts without a mismatch | 38 of 38 chains, 3,874 shift cycles | R19, R21, R22, `make scan_sim` |
+| Flat timing, both levels, extracted | met in every mode and corner | setup -137.5 ps at SS; hold -184.5 ps at SS, -128.7 ps at FF (open; R21: -103.0, -156.7, -115.2) | R22, `make flat_timing` |
+| Top gate simulation and coverage, routed netlist | as in the limits | gatesim 22 of 22, coverage and mutants pass | R22, `signoff run` |
+| IR split | bank 0.4%, top 1.6%, sum at most 2% | not met: bank 0.82% VDD, 0.85% VSS (R21); top 8.35% VDD (58.5 mV at u_bank3) and 7.24% VSS (50.7 mV at u_bank1) fed under the bump pads (R22; R21 10.8% and 55.0%); own estimate on R22's placed top 57.4 and 50.7 mV | R21, R22, `signoff run`; `runs/ir_grid.rst` |
 
 The four-state reset simulation in Icarus passes: no control output of the top is
 unknown after reset (`make reset_sim`). Both protocol models pass, and each catches
