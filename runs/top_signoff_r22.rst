@@ -159,10 +159,42 @@ Own checks
    * - scan shift
      - 38 of 38 chains, 3,874 cycles, no mismatch
 
-Flat timing reads hold about 74 ps worse than the top's own report, on
-the paths that cross into the banks (crossing WNS -171.9 ps at SS). The
-top times the banks by their Liberty views, so the difference lies in the
-views' clock arrival against the routed bank's.
+Flat timing reads hold 74 ps worse than the top's own report, on the
+paths that cross the bank boundary (crossing WNS -171.9 ps at SS). One
+such path was traced both ways, from u_bank0/full_pend to
+u_sched.full_pend_q[0], at SS in func:
+
+.. list-table:: u_bank0/full_pend to u_sched.full_pend_q[0], hold at SS (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Top, bank by its view
+     - Flat
+   * - bank clock pin to full_pend
+     - 393.4 (view arc 415.7, early derate)
+     - 370.6
+   * - full_pend at the top's AND2 output
+     - 776.6
+     - 721.1
+   * - data arrival at the register
+     - 800.8
+     - 745.3
+   * - slack
+     - -110.8
+     - -166.3
+
+The bank's Liberty view has one table for each output arc. Timed alone
+in the view session, the bank's full_pend leaves 418.7 ps after rt_clk on
+its latest path and 399.8 ps on its earliest, and the table holds the
+former (417.3 at the smallest load). So the view is 19 ps late for hold at
+every bank output, and the top's hold repair does not see that. The
+session does leave the clock port undriven, as intended; a trace in a
+copy of the SDC confirmed that its driving cell is not set there. The rest
+of the 55 ps lies in the wire onto the bank's clock pin (19.5 ps in the
+top's report) and in the AND2 after full_pend (51.2 ps against 43.3 ps),
+where the view's pin capacitance and output slew stand in for the routed
+bank. This was not traced further. The top's hold repair needs a margin
+on paths from bank outputs, or a repair against flat timing.
 
 A corner keep-out trial
 -----------------------
