@@ -72,12 +72,12 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Top clock, routed against estimated | the tree's estimate holds | registers 4.5 to 188 ps later on global routes, 81.7 ps on average (probe, views of the bank's tree stage) | R19 record |
 | Top clock insertion, extracted | balanced | rt_clk 587.4 to 923.4 ps at SS, 424.1 to 638.0 ps at FF, 1,487 buffers; hclk 138.5 to 174.0 ps at SS (R21: rt_clk 586.1 to 996.7 ps) | R22, `make clock_report` |
 | Top GDS | the top with the four bank instances | streamed, 3,466,312 instances | R22, `make gds` |
-| Top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; crossings failed on a chain end named by the wrong bit in the list (10 of 10 with the list mended, `--only crossings`), and routing, ir, drc, lvs, slack, clocks, electrical and levels are open, each in `signoff/pending` | R22, `runs/top_signoff_r22.rst` |
+| Top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; crossings failed on a chain end named by the wrong bit in the list (10 of 10 with the list mended, `--only crossings`), and routing, ir, drc, lvs, slack, clocks, electrical and levels are open, each in `signoff/pending` | R22 (record of R22) |
 | Top floorplan check, routed | every item | passes; SLVT 3,246 of 60,750 cells (5.3%) | R22, `scripts/check_top_floorplan.tcl` on the final database |
 | Scan shift of the routed top netlist | every chain shifts without a mismatch | 38 of 38 chains, 3,874 shift cycles | R19, R21, R22, `make scan_sim` |
 | Flat timing, both levels, extracted | met in every mode and corner | setup -137.5 ps at SS; hold -184.5 ps at SS, -128.7 ps at FF (open; R21: -103.0, -156.7, -115.2) | R22, `make flat_timing` |
 | Top gate simulation and coverage, routed netlist | as in the limits | gatesim 22 of 22, coverage and mutants pass | R22, `signoff run` |
-| IR split | bank 0.4%, top 1.6%, sum at most 2% | not met: bank 0.82% VDD, 0.85% VSS (R21); top 8.35% VDD (58.5 mV at u_bank3) and 7.24% VSS (50.7 mV at u_bank1) fed under the bump pads (R22; R21 10.8% and 55.0%); own estimate on R22's placed top 57.4 and 50.7 mV | R21, R22, `signoff run`; `runs/ir_grid.rst` |
+| IR split | bank 0.4%, top 1.6%, sum at most 2% | not met: bank 0.82% VDD, 0.85% VSS (R21); top 8.35% VDD (58.5 mV at u_bank3) and 7.24% VSS (50.7 mV at u_bank1) fed under the bump pads (R22; R21 10.8% and 55.0%); own estimate on R22's placed top 57.4 and 50.7 mV | R21, R22, `signoff run`; record of the top supply grid |
 
 The four-state reset simulation in Icarus passes: no control output of the top is
 unknown after reset (`make reset_sim`). Both protocol models pass, and each catches
