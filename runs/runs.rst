@@ -309,3 +309,15 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - 60,750 (final)
      - 9,369 (sign-off count)
      - `R22 <top_signoff_r22.rst>`_, `grid <ir_grid.rst>`_
+   * - R23
+     - e3573c3 (make signoff, clean checkout)
+     - both
+     - both levels from the RTL to GDS and views, both sign-off runs and every own check in one call of 6 h 25 min; the same to the last digit as R21's bank and R22's top
+     - bank -107.6, top -95.0 (sign-off)
+     - as R21 and R22
+     - bank met, top -110.8 (slow), -80.9 (fast, sign-off)
+     - bank 328, top 451 gcells after repair
+     - bank 4,463, top 38,194 router markers
+     - as R21 and R22
+     - as R21 and R22
+     - `R23 <top_signoff_r22.rst>`_

@@ -238,3 +238,49 @@ the flow.
 A run of the router with four iterations on R22's global routes, at eight
 threads beside the other jobs, ran out of memory in its first pass (21 GB
 of its own) and gave no figure. The top's limit of one pass stands.
+
+make signoff from a clean checkout (R23)
+----------------------------------------
+
+``make signoff ALLOW_OVERFLOW=1 NUM_THREADS=12 SIGNOFF_JOBS=4`` ran in a
+fresh clone of commit e3573c3, with an empty build folder, in one call of
+6 h 25 min (16:35 to 23:01). The bank's build took 1 h 30 min, the top's
+2 h 25 min beside the bank's sign-off run and checks, and the top's
+sign-off run 2 h 30 min beside its own checks. The top's detailed routing
+was held for a few minutes while R22's sign-off run finished, since both would
+not have fitted in memory.
+
+Both levels came out as before to the last digit: the bank's tree
+database is the same file as R21's, and both final netlists equal R21's
+bank and R22's top. Every sign-off figure equals R21's for the bank and
+R22's for the top, and ``runs/signoff.csv`` came out unchanged.
+
+::
+
+   make signoff: failed: signoff_itc_bank signoff_itc_top flat_timing ir_split
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - signoff_itc_bank
+     - SIGNOFF OPEN, 20 passed (lock among them); routing, ir, drc, lvs, slack, clocks, electrical open
+   * - signoff_itc_top
+     - SIGNOFF FAIL, 20 passed; crossings failed on the list entry that e3573c3 still had; routing, ir, drc, lvs, slack, clocks, electrical, levels open
+   * - check_bank_final, check_top
+     - pass, and each fails its bad case
+   * - clock_report_itc_bank, clock_report_itc_top
+     - pass (figures as R21 and R22), and each fails on a database without a tree
+   * - scan_sim_itc_bank, scan_sim_itc_top
+     - 8 and 38 chains shift without a mismatch; the small cases pass or fail as they must
+   * - reset_sim
+     - passes, and fails its bad case
+   * - bench_targets_final
+     - hit latency 7 cycles on every uncontended hit, BIST 5,189 cycles
+   * - gate_bist
+     - all macros pass in 5,189 cycles from four starts, and the tied write enable fails
+   * - flat_timing
+     - fails: setup -137.5 ps, hold -184.5 ps at SS and -128.7 ps at FF
+   * - ir_split
+     - fails: bank 0.854%, top 8.350%, sum 9.204% against 2.0%

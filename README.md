@@ -29,7 +29,8 @@ at the notch's inner corner, where the lookup ports' response wires meet (record
 R22). The supply grid feeds every rail within 10 um (`scripts/check_rails.tcl`) and an
 own drop estimate (`scripts/ir_estimate.tcl`) agrees with the check within 1.1 mV on R22; over
 the banks the check draws each bank's current at its centre line.
-Every miss stands in `signoff/pending` with its figure.
+`make signoff` ran whole from a clean checkout in R23 and rebuilt both levels to the
+last digit. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -117,7 +118,7 @@ come since, both to simulation-only assertions, which synthesis does not read:
 | `RAILS_DB=… openroad -exit -no_init scripts/check_rails.tcl` | the rail feed check of the grid stage on any database (fails on R21's top grid) |
 | `IR_DB=… IR_NET=VDD IR_OUT=… openroad -exit -no_init scripts/ir_estimate.tcl` | an own drop estimate for comparing grid variants (not sign-off's check) |
 | `make model`, `make model_bad` | the Murphi protocol models and their seeded faults (outside CI) |
-| `make signoff` | both levels from the RTL to GDS, the bank's views from its routed database, `signoff run` on each level and the project's own checks (run R19) |
+| `make signoff` | both levels from the RTL to GDS, the bank's views from its routed database, `signoff run` on each level and the project's own checks, side by side where they allow (6 h 25 min in run R23; `SIGNOFF_JOBS` and `SIGNOFF_PARALLEL` set the sharing) |
 | `bash .ci/run` | the landing checks |
 
 A stage is rebuilt when the content of its inputs changes, and its settings count as
@@ -168,8 +169,12 @@ The routing misses stand in `signoff/pending` with their figures.
   top's setup and hold misses after routing. Hold repair on routed clock wires alone
   stops at -185.9 ps, since the data paths have no setup slack to give (trial in R19),
   so the tree's branches must be balanced on routed clock wires (record of R19).
-- `make signoff` ran from a clean checkout in R19 and built both levels, but its
-  checks did not all run in that session (see its record).
+- `make signoff` ran whole from a clean checkout in R23 (commit e3573c3, 6 h 25 min)
+  and rebuilt both levels to the last digit. It fails on both sign-off runs, flat
+  timing and the IR split; the scan shift simulations, clock reports, floorplan
+  checks, reset simulation, bench targets and gate-level BIST pass.
+- A detailed routing of the top takes up to 28 GB and a sign-off run of the top up to
+  20 GB, so on a 47 GB machine two such jobs at once can run out of memory.
 - The locked limits give no budgets for the test ports, `hresetn` or any port in
   `shift`. The top's sign-off configuration adds its own `[[timing.port]]` rows for
   them, derived in the specification.
