@@ -42,6 +42,7 @@ module itc_top_response (
   localparam logic [1:0] STATUS_HIT = 2'd0;
   localparam logic [1:0] STATUS_QUEUED = 2'd1;
   localparam logic [1:0] STATUS_BOUNCED = 2'd2;
+  localparam int RESPONSE_GROUP = 45;     // E6 registers behind one clock gate
 
   // PORT MUX AND E6
   // The select comes from the scheduler's E5 stage, so the far-bank paths see only the 4:1 AND-OR.
@@ -58,7 +59,7 @@ module itc_top_response (
     logic           register_free;
     logic           hit;
     logic           top_bounce;
-    logic           rsp_clk;
+    logic [719:0]   response;
     logic [719:0]   rsp_register;
 
     assign select[port] = expect_bank[port] & {4{expect_valid[port]}};
@@ -89,15 +90,26 @@ module itc_top_response (
     assign retry_free[port] = result_valid & ~replay & ((status == STATUS_QUEUED) | load[port]);
     assign bounced[port] = result_valid & ((status == STATUS_BOUNCED) | top_bounce);
 
-    itc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load[port]),
-      .test_enable (scan_en),
-      .gclk        (rsp_clk)
-    );
+    // E6 REGISTER
+    // One clock gate a group of bits, not one for all 720. Under a single gate
+    // the gate's clock ran 320 ps ahead of the port's registers at SS, and
+    // lkp0_rsp_ready, which arrives 400 ps into the cycle, missed the gate's
+    // enable by 95 ps. A gate of 45 registers stands one tree level above them.
+    assign response = {ray_tag, data};
 
-    always_ff @(posedge rsp_clk) begin
-      rsp_register <= {ray_tag, data};
+    for (genvar group = 0; group < 720 / RESPONSE_GROUP; group++) begin : g_group
+      logic group_clk;
+
+      itc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load[port]),
+        .test_enable (scan_en),
+        .gclk        (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        rsp_register[group * RESPONSE_GROUP +: RESPONSE_GROUP] <= response[group * RESPONSE_GROUP +: RESPONSE_GROUP];
+      end
     end
 
     assign rsp_data[port] = rsp_register;
