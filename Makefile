@@ -249,6 +249,29 @@ endif
 	  echo "the clock report fails on tests/cases/clock_report_no_tree.tcl, as it must"; \
 	fi
 
+# CUT LINES
+# Wires across each cut of the level's cut file against the tracks that
+# global routing sees there, from the guides in CUT_DB (CUT_SOURCE=guides)
+# or from its nets' pin boxes (CUT_SOURCE=pins). Then a cut file with a cut
+# off the die, which must fail.
+CUT_DB ?= $(B)/5_1_grt.odb
+CUT_SOURCE ?= guides
+CUT_REPORT ?= $(B)/cut_table_$(basename $(notdir $(CUT_DB))).txt
+CUT_BAD := tests/cases/cut_table_off_die.txt
+.PHONY: cut_table
+
+cut_table:
+	@test -f $(CUT_DB) || { echo "no database $(CUT_DB)"; exit 1; }
+	$(call run,cut_table,CUT_DB=$(CUT_DB) CUT_SOURCE=$(CUT_SOURCE) CUT_FILE=flow/$(LEVEL)/cuts.txt CUT_REPORT=$(CUT_REPORT) \
+	  $(OPENROAD) -threads 1 scripts/cut_table.tcl)
+	@cat $(CUT_REPORT)
+	@if CUT_DB=$(CUT_DB) CUT_SOURCE=$(CUT_SOURCE) CUT_FILE=$(CUT_BAD) CUT_REPORT=$(B)/cut_table_bad.txt \
+	    $(OPENROAD) -threads 1 scripts/cut_table.tcl > $(B)/cut_table_bad.log 2>&1; then \
+	  echo "the cut table passed $(CUT_BAD)"; exit 1; \
+	fi
+	@grep -q "cut off_die leaves the die" $(B)/cut_table_bad.log || { tail -5 $(B)/cut_table_bad.log; exit 1; }
+	@echo "the cut table fails on $(CUT_BAD), as it must: $$(grep -o 'cut off_die leaves the die.*' $(B)/cut_table_bad.log)"
+
 # BANK VIEWS
 # One session a corner: with several loaded, the fast view gets the slow
 # clock-to-output.
