@@ -685,6 +685,258 @@ Routing layers
 The banks route M1 to M5, with their supply straps up to M5. The top routes M1 to M7
 and crosses the banks on M6 and M7. M8 and M9 carry the top's supply mesh only.
 
+Cut lines
+---------
+
+Every floorplan change is held to a cut-line table. A cut is a straight line across
+the band, a channel or a channel mouth, and the table sets the wires that global
+routing puts across it against the tracks that the router sees there, layer by layer.
+Each level's cuts are placed from its instance boxes and die outline in
+``flow/itc_top/cuts.txt`` and ``flow/itc_bank/cuts.txt``, and ``make cut_table``
+(``LEVEL``, ``CUT_DB``) writes the table with ``scripts/cut_table.tcl``.
+
+* Wires are the global routing guides that span the cut on a crossing layer, one for
+  each gcell edge. On a placed database (``CUT_SOURCE=pins``) the nets whose pin box
+  straddles the cut are counted instead, which ignores detours.
+* Tracks are those of each layer's track grid along the cut, on the layers whose
+  preferred direction crosses it. The report lists the tracks that supply straps and
+  macro or block obstructions take at the line, and what the routing adjustment leaves
+  of the rest (25% on M2 to M5, 15% on M6 and M7 at the top).
+* The router's figure is the free capacity of its own gcell edges along the cut, from
+  the grid that global routing leaves in the database, less the guides' wires. It is
+  below the count at the line, because the router takes a via pad or an obstruction off
+  the whole gcell edge, takes more M2 tracks for the rails (491 against 604 on the
+  bank's channel_0), and about halves the layer right above a macro's obstructions (405
+  against 869 M5 tracks on the bank's mouth_0). Usage is wires over the router's
+  figure.
+
+With a router grid in the database every cut moves to the nearest gcell edge, 0.29 um
+at most. Over the whole bank die the guides' wires match the router's reported demand
+to within 14 edges a layer, and the free capacity found this way is within 1.1% of its
+reported resources on each of M2 to M5 (run R21). The track counts were checked by
+hand: along the 74.35 um of the notch's left edge between the bank row and the notch
+(placed top of run R22), M4's tracks at 0.012 + k x 0.048 um give k = 2,588 to 4,136,
+which is 1,549 tracks, and its seven VDD and VSS pairs of 0.288 um M6 straps take 12
+tracks each at the 0.064 um pitch, which is the 84 in the report.
+
+.. list-table:: Top cuts, run R22 after global routing and repair
+   :header-rows: 1
+   :widths: 16 30 10 10 10 10 8 6
+
+   * - Cut
+     - Line (um)
+     - Layers
+     - Tracks
+     - Router
+     - Wires
+     - Use
+     - Over
+   * - notch_left
+     - x 346.6, y 124.3 to 198.4
+     - M2, M4
+     - 3,465
+     - 2,188
+     - 1,879
+     - 86%
+     - 6
+   * -
+     -
+     - M6
+     - 1,158
+     - 840
+     - 790
+     - 94%
+     - 0
+   * - notch_bottom
+     - y 198.4, x 185.3 to 346.6
+     - M3, M5
+     - 7,841
+     - 5,542
+     - 2,318
+     - 42%
+     - 8
+   * -
+     -
+     - M7
+     - 2,520
+     - 1,703
+     - 786
+     - 46%
+     - 4
+   * - band_bank1
+     - x 93.5, y 124.3 to 236.6
+     - M2, M4
+     - 5,250
+     - 3,508
+     - 1,005
+     - 29%
+     - 0
+   * -
+     -
+     - M6
+     - 1,754
+     - 1,272
+     - 177
+     - 14%
+     - 0
+   * - band_bank2
+     - x 289.0, y 124.3 to 361.0
+     - M2, M4
+     - 11,070
+     - 6,343
+     - 2,213
+     - 35%
+     - 0
+   * -
+     -
+     - M6
+     - 3,699
+     - 2,636
+     - 939
+     - 36%
+     - 0
+   * - band_bank3
+     - x 483.9, y 124.3 to 198.4
+     - M2, M4
+     - 3,465
+     - 2,324
+     - 726
+     - 31%
+     - 0
+   * -
+     -
+     - M6
+     - 1,158
+     - 840
+     - 98
+     - 12%
+     - 0
+   * - channel_12
+     - y 63.3, x 185.3 to 197.2
+     - M3, M5
+     - 582
+     - 403
+     - 166
+     - 41%
+     - 0
+   * -
+     -
+     - M7
+     - 187
+     - 127
+     - 7
+     - 6%
+     - 0
+   * - channel_23
+     - y 63.3, x 380.2 to 392.2
+     - M3, M5
+     - 582
+     - 419
+     - 159
+     - 38%
+     - 0
+   * -
+     -
+     - M7
+     - 187
+     - 125
+     - 20
+     - 16%
+     - 0
+
+Over is the sum of each gcell edge's excess of wires over its free capacity along the
+cut. The band cuts run over the middle of each bank of the row, up to ``u_bank0`` over
+``u_bank1``, through the strip beside ``u_bank0`` to the die top over ``u_bank2``, and
+up to the notch over ``u_bank3``. The channel cuts cross the channels at half the bank
+height.
+
+.. list-table:: Bank cuts, run R21 after global routing and repair
+   :header-rows: 1
+   :widths: 16 30 10 10 10 10 8 6
+
+   * - Cut
+     - Line (um)
+     - Layers
+     - Tracks
+     - Router
+     - Wires
+     - Use
+     - Over
+   * - channel_0
+     - x 31.9, y 86.1 to 122.0
+     - M2, M4
+     - 1,682
+     - 1,051
+     - 697
+     - 66%
+     - 0
+   * - channel_1
+     - x 91.8, y 86.1 to 122.0
+     - M2, M4
+     - 1,682
+     - 1,007
+     - 876
+     - 87%
+     - 1
+   * - channel_2
+     - x 151.1, y 86.1 to 122.0
+     - M2, M4
+     - 1,682
+     - 1,060
+     - 610
+     - 58%
+     - 0
+   * - tag_column
+     - x 9.7, y 43.9 to 122.0
+     - M2, M4
+     - 3,654
+     - 1,635
+     - 368
+     - 23%
+     - 0
+   * - mouth_0
+     - y 86.1, x 2.3 to 61.6
+     - M3, M5
+     - 2,881
+     - 963
+     - 736
+     - 76%
+     - 0
+   * - mouth_1
+     - y 86.1, x 61.6 to 121.4
+     - M3, M5
+     - 2,910
+     - 892
+     - 818
+     - 92%
+     - 13
+   * - mouth_2
+     - y 86.1, x 121.4 to 180.7
+     - M3, M5
+     - 2,881
+     - 901
+     - 745
+     - 83%
+     - 0
+
+The channel cuts cross the band from the top of the data row to the north edge in the
+middle of each channel, and the mouth cuts run along the row top across each macro
+pair, where only M5 passes over the macros.
+
+Five cuts are over 70% of the tracks that the router sees. At the top only the
+notch's left edge is, at 88% in all (2,669 wires on 3,028 tracks), which is 549 wires
+over the 70% mark. M6 is fullest at 94% (202 over), then M4 at 89% (223 over) and M2
+at 82% (125 over). Every other top cut is under 50%. The placed database of run R22
+counts 2,686 nets across that line from their pin boxes alone, so its load comes from
+placement and not from detours. To bring it to 70% the line needs about 785 more
+router tracks, about 19 um more band under the notch at its present 41 tracks per um.
+The plan in Die of about 1,300 wires through the band under the notch holds over the
+middle of ``u_bank3`` (824 wires), but not at the notch's left edge. In the bank the
+band over the middle channel is at 87% (171 wires over 70%), with M2 at 90% and M4 at
+85%. Its mouth is at 92% (194 over, M3 at 97%), and the other mouths are at 83% (114
+over) and 76% (62 over). The bank's band would need about 244 more router tracks over
+the middle channel, which is about 9 um more band at 28 tracks per um.
+
 Power grid
 ==========
 

@@ -180,12 +180,27 @@ foreach {command target} {layers cut_layers adjust cut_adjust group cut_group cu
 foreach helper {left right bottom top center_x center_y die_right die_top notch_x notch_y} {
   $reader alias $helper $helper
 }
+# Each command runs on its own, so that an error names its first line.
 set handle [open $::env(CUT_FILE)]
-set script [read $handle]
+set command ""
+set line_number 0
+while {[gets $handle line] >= 0} {
+  incr line_number
+  if {$command eq ""} {
+    set first_line $line_number
+  }
+  append command $line "\n"
+  if {![info complete $command]} {
+    continue
+  }
+  if {[catch {$reader eval $command} message]} {
+    error "$::env(CUT_FILE):$first_line: $message"
+  }
+  set command ""
+}
 close $handle
-if {[catch {$reader eval $script} message]} {
-  regexp {line (\d+)\)} $::errorInfo -> line_number
-  error "$::env(CUT_FILE)[expr {[info exists line_number] ? ":$line_number" : ""}]: $message"
+if {[string trim $command] ne ""} {
+  error "$::env(CUT_FILE):$first_line: unfinished command"
 }
 interp delete $reader
 if {![llength $routing_layers] || ![llength $cuts]} {
