@@ -459,12 +459,75 @@ flat_timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).txt)
 	done; \
 	test $$status -eq 0 && echo "flat timing met in every mode and corner" || { echo "flat timing FAILED"; exit 1; }
 
-$(FLAT_DIR)/%.txt: scripts/flat_timing.tcl $(FLAT_TOP)/6_final.v $(FLAT_BANK)/6_final.v
+FLAT_SCRIPTS := scripts/flat_link.tcl scripts/flat_constraints.tcl
+
+$(FLAT_DIR)/%.txt: scripts/flat_timing.tcl $(FLAT_SCRIPTS) $(FLAT_TOP)/6_final.v $(FLAT_BANK)/6_final.v
 	@mkdir -p $(FLAT_DIR)
 	TOP_DIR=$(FLAT_TOP) BANK_DIR=$(FLAT_BANK) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  REPORT=$@.new openroad -exit -no_init scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/$*.log; exit 1; }
 	@mv $@.new $@
+
+# BANK BUDGETS
+# Each bank pin's budget, as the bank's own SDC of the mode sets it in a
+# session of the bank alone, against what the top uses of it in each of the
+# four places, from a flat session. A pin over budget or without a figure
+# fails. Then a bank SDC with 50 ps on the command and fill inputs, which
+# must fail on those inputs in every bank.
+BUDGET_DIR ?= build/budget
+BUDGET_CASE := tests/cases/itc_bank_func_tight_inputs.sdc
+.PHONY: budget_check
+
+budget_check: $(foreach run,$(FLAT_RUNS),$(BUDGET_DIR)/flat_$(run).txt) $(BUDGET_DIR)/bad/bank_func_slow.txt
+	@$(PYTHON_EXE) scripts/budget_check.py --bank-dir $(BUDGET_DIR) --flat-dir $(BUDGET_DIR) $(FLAT_RUNS) > $(BUDGET_DIR)/report.txt; \
+	status=$$?; cat $(BUDGET_DIR)/report.txt; \
+	$(PYTHON_EXE) scripts/budget_check.py --bank-dir $(BUDGET_DIR)/bad --flat-dir $(BUDGET_DIR) func_slow > $(BUDGET_DIR)/bad/report.txt; \
+	bad=$$?; over=$$(grep -cE '^  u_bank[0-3] +(cmd|fill_data) +in +setup .* FAIL$$' $(BUDGET_DIR)/bad/report.txt); \
+	if test $$bad -eq 0 || test $$over -ne 8; then \
+	  echo "the budget check passed $(BUDGET_CASE) ($$over of 8 input groups failed)"; exit 1; \
+	fi; \
+	echo "the budget check fails on $(BUDGET_CASE), as it must"; \
+	exit $$status
+
+$(BUDGET_DIR)/bank_%.txt: scripts/budget_check.tcl $(SDC_DIR)/itc_bank_func.sdc $(SDC_DIR)/itc_bank_bist.sdc $(SDC_DIR)/itc_bank_shift.sdc $(FLAT_BANK)/6_final.odb
+	@mkdir -p $(@D)
+	SIDE=bank MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) BANK_DIR=$(FLAT_BANK) \
+	  BANK_SDC=$(SDC_DIR)/itc_bank_$(word 1,$(subst _, ,$*)).sdc SDC_OUT=$(@D)/bank_$*.sdc FIGURES=$@ \
+	  openroad -exit -no_init scripts/budget_check.tcl > $(@D)/bank_$*.log 2>&1 || { tail -20 $(@D)/bank_$*.log; exit 1; }
+
+$(BUDGET_DIR)/bad/bank_func_slow.txt: scripts/budget_check.tcl $(BUDGET_CASE) $(SDC_DIR)/itc_bank_func.sdc $(FLAT_BANK)/6_final.odb
+	@mkdir -p $(@D)
+	SIDE=bank MODE=func CORNER=slow BANK_DIR=$(FLAT_BANK) BANK_SDC=$(BUDGET_CASE) SDC_OUT=$(@D)/bank_func_slow.sdc FIGURES=$@ \
+	  openroad -exit -no_init scripts/budget_check.tcl > $(@D)/bank_func_slow.log 2>&1 || { tail -20 $(@D)/bank_func_slow.log; exit 1; }
+
+$(BUDGET_DIR)/flat_%.txt: $(BUDGET_DIR)/bank_%.txt scripts/budget_check.tcl $(FLAT_SCRIPTS) $(FLAT_TOP)/6_final.v $(FLAT_BANK)/6_final.v
+	SIDE=flat TOP_DIR=$(FLAT_TOP) BANK_DIR=$(FLAT_BANK) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  BANK_FIGURES=$< FIGURES=$@ openroad -exit -no_init scripts/budget_check.tcl > $(@D)/flat_$*.log 2>&1 \
+	  || { tail -20 $(@D)/flat_$*.log; exit 1; }
+
+# HIT PATH
+# Worst setup and hold slack of each segment of the functional hit path,
+# from the lookup ports through E0 to E6 to the response ports, in flat
+# func timing at SS and FF. Negative slack fails. Then a stage table whose
+# E5 names nothing, which must fail.
+HIT_DIR ?= build/hit_path
+HIT_CASE := tests/cases/hit_path_no_e5.tcl
+.PHONY: hit_path
+
+hit_path: $(HIT_DIR)/func_slow.txt $(HIT_DIR)/func_fast.txt
+	@cat $^
+	@if TOP_DIR=$(FLAT_TOP) BANK_DIR=$(FLAT_BANK) CORNER=slow HIT_STAGES=$(HIT_CASE) REPORT=$(HIT_DIR)/bad.txt \
+	  openroad -exit -no_init scripts/hit_path.tcl > $(HIT_DIR)/bad.log 2>&1; then \
+	  echo "the hit path report passed $(HIT_CASE)"; exit 1; \
+	fi; \
+	grep -q "stage E5: no register" $(HIT_DIR)/bad.log || { tail -5 $(HIT_DIR)/bad.log; exit 1; }; \
+	echo "the hit path report fails on $(HIT_CASE), as it must"
+	@awk '/^HIT / && $$6 < 0 { bad = 1 } END { exit bad }' $^ && echo "hit path met at SS and FF" || { echo "hit path FAILED"; exit 1; }
+
+$(HIT_DIR)/func_%.txt: scripts/hit_path.tcl $(FLAT_SCRIPTS) $(FLAT_TOP)/6_final.v $(FLAT_BANK)/6_final.v
+	@mkdir -p $(@D)
+	TOP_DIR=$(FLAT_TOP) BANK_DIR=$(FLAT_BANK) CORNER=$* REPORT=$@ \
+	  openroad -exit -no_init scripts/hit_path.tcl > $(@D)/func_$*.log 2>&1 || { tail -20 $(@D)/func_$*.log; exit 1; }
 
 # IR SPLIT
 # The static drop of each level from its sign-off report against its share,
