@@ -747,6 +747,196 @@ minimum input delay of 0 so that hold is met in the shortest context (``u_bank2`
 The bank's clock latency is carried in its Liberty view, and the top balances its
 own registers at the bank pins to it.
 
+Budgets by mode
+^^^^^^^^^^^^^^^
+
+Every budget counts from the mean clock arrival at the bank's registers, which
+``at_mean_arrival`` gives as a reference pin (``u_sweep.mode[1]$_DFF_P_/CLK`` in
+``func`` and ``bist``, ``u_queue.g_entry[21].valid_q$_SDFF_PN0_/CLK`` in ``shift``,
+both in R21). At SS that pin is clocked about 350 ps after the bank's ``rt_clk`` pin,
+so the budget is not measured from the clock pin. ``test_mode`` and ``scan_en`` are
+held by case analysis and have no delay. All minimum delays are 0.
+
+.. list-table:: ``func`` (1,000 ps period)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``cmd_*``, ``fill_data``, ``ack_*``, ``miss_ready``, ``bist_start``
+     - 600 ps
+     -
+   * - ``rst_n``
+     - 300 ps
+     -
+   * - ``res_*``, ``miss_valid``, ``miss_id``, ``miss_pend``, ``miss_prefetch``,
+       ``replay_valid``, ``full_*``, ``busy``, ``bist_done``, ``bist_fail``
+     -
+     - 700 ps
+   * - ``scan_in``
+     - 600 ps
+     -
+   * - ``scan_out``
+     -
+     - 700 ps
+
+.. list-table:: ``bist`` (1,000 ps period)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``cmd_*``, ``fill_data``, ``ack_*``, ``miss_ready``, ``bist_start``
+     - 600 ps
+     -
+   * - ``rst_n``
+     - 300 ps
+     -
+   * - ``res_*``, ``miss_valid``, ``miss_id``, ``miss_pend``, ``miss_prefetch``,
+       ``replay_valid``, ``full_*``, ``busy``, ``bist_done``, ``bist_fail``
+     -
+     - 700 ps
+   * - ``scan_in``
+     - 600 ps
+     -
+   * - ``scan_out``
+     -
+     - 700 ps
+
+.. list-table:: ``shift`` (10,000 ps period)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``scan_in``
+     - 4,000 ps
+     -
+   * - ``scan_out``
+     -
+     - 4,000 ps
+   * - ``cmd_*``, ``fill_data``, ``ack_*``, ``miss_ready``, ``bist_start``
+     - 600 ps
+     -
+   * - ``rst_n``
+     - 300 ps
+     -
+   * - ``res_*``, ``miss_valid``, ``miss_id``, ``miss_pend``, ``miss_prefetch``,
+       ``replay_valid``, ``full_*``, ``busy``, ``bist_done``, ``bist_fail``
+     -
+     - 700 ps
+
+Budget check
+^^^^^^^^^^^^
+
+``make budget_check`` holds every bank pin in each of the four places to these
+budgets, in every mode at SS and FF. A session of the bank alone reads the bank's
+own SDC of the mode and writes its port delays back with ``write_sdc``, so the
+budgets come from the files and not from this page. The same session records the
+times at the first cell behind each input and at the driver of each output. A flat
+session of the final netlists with both SPEFs records the same times in
+``u_bank0`` to ``u_bank3``. The figure for a pin is the port delay that would give
+the flat time in the bank alone, both taken against the reference pin's clock (late
+for setup, early for hold). This takes out the bank's own drive and wire, and the
+top's clock latency at the bank. A pin over its budget, or one without a figure in
+either session, fails. Pins that the top leaves open (``res_kind``, ``res_port``,
+``miss_prefetch``) have no path and are listed.
+
+The figures below are from R22 (top) on R21 (bank). The SRAM delays rest on
+typical-only views, so the figures are estimates. Each cell gives the worst pin, the
+figure against its budget and the margin.
+
+.. list-table:: ``func``, worst pin per bank (R22 on R21)
+   :header-rows: 1
+   :widths: 8 10 22 20 20 20
+
+   * - Corner
+     - Bank
+     - Input, setup
+     - Input, hold
+     - Output, setup
+     - Output, hold
+   * - SS
+     - ``u_bank0``
+     - ``bist_start`` 655/600 (-55)
+     - ``scan_in[3]`` 149/0 (+149)
+     - ``res_valid`` 559/700 (+141)
+     - ``replay_valid[1]`` -326/0 (-326)
+   * - SS
+     - ``u_bank1``
+     - ``bist_start`` 590/600 (+10)
+     - ``scan_in[0]`` 72/0 (+72)
+     - ``res_status[0]`` 632/700 (+68)
+     - ``replay_valid[0]`` -218/0 (-218)
+   * - SS
+     - ``u_bank2``
+     - ``rst_n`` 251/300 (+49)
+     - ``scan_in[2]`` 67/0 (+67)
+     - ``scan_out[6]`` 629/700 (+71)
+     - ``replay_valid[0]`` -294/0 (-294)
+   * - SS
+     - ``u_bank3``
+     - ``rst_n`` 271/300 (+29)
+     - ``fill_data[301]`` 146/0 (+146)
+     - ``scan_out[3]`` 869/700 (-169)
+     - ``res_entry[4]`` -176/0 (-176)
+   * - FF
+     - ``u_bank0``
+     - ``rst_n`` 200/300 (+100)
+     - ``scan_in[3]`` 101/0 (+101)
+     - ``scan_out[3]`` 508/700 (+192)
+     - ``replay_valid[1]`` -230/0 (-230)
+   * - FF
+     - ``u_bank1``
+     - ``rst_n`` 146/300 (+154)
+     - ``scan_in[0]`` 55/0 (+55)
+     - ``scan_out[1]`` 487/700 (+213)
+     - ``replay_valid[0]`` -155/0 (-155)
+   * - FF
+     - ``u_bank2``
+     - ``rst_n`` 140/300 (+160)
+     - ``scan_in[2]`` 34/0 (+34)
+     - ``scan_out[6]`` 610/700 (+90)
+     - ``replay_valid[0]`` -194/0 (-194)
+   * - FF
+     - ``u_bank3``
+     - ``rst_n`` 160/300 (+140)
+     - ``fill_data[301]`` 68/0 (+68)
+     - ``scan_out[3]`` 821/700 (-121)
+     - ``res_entry[4]`` -119/0 (-119)
+
+``bist`` gives the same figures to 0.1 ps, because every bank pin is registered and
+the BIST state changes nothing at the ports. In ``shift`` the pins that have a
+figure read within 10 ps of ``func`` at SS (worst setup ``miss_id[17]`` at
+``u_bank3``, 778/700, worst hold ``replay_valid[1]`` at ``u_bank0``, -319/0). The
+scan pins keep at least 620 ps of their 4,000 ps for setup, but ``scan_out[2]`` of
+``u_bank0`` misses hold by 30 ps.
+
+What the run shows:
+
+* Output hold fails at every bank and corner. Of the 1,124 pins over budget at SS in
+  ``func``, all but 20 are output hold. The top needs the bank's flags and results
+  to hold up to 326 ps past the bank's reference edge, where the bank keeps 0 ps,
+  because the top's registers near the bank pins are clocked late against that
+  edge.
+* Setup fails on four groups at SS: ``bist_start`` into ``u_bank0`` (655 ps),
+  ``rst_n`` into ``u_bank0`` (310 ps of 300), ``miss_id`` out of ``u_bank3``
+  (769 ps) and ``scan_out`` of ``u_bank3`` (869 ps). At FF only ``scan_out`` of
+  ``u_bank3`` fails (821 ps). The top's ``rst_n`` register for
+  ``u_bank0`` is clocked 252 ps after the bank's reference pin (894 ps against
+  642 ps at SS), which the budget did not allow for.
+* The command and fill inputs hold their 600 ps in every place. The least margin is
+  ``fill_data[194]`` at ``u_bank0`` (598 ps at SS).
+* In ``shift`` the check cannot give a figure for ``fill_data``, most of ``res_*``,
+  ``miss_pend`` and ``scan_out[1]``, in the flat session and for some of them in the
+  bank alone too. Their registers are behind clock gates (``scan_out[1]`` leaves
+  ``u_data.descriptor_q[25]`` on ``u_data.descriptor_clk``), and no rt_clk path
+  reaches those pins in that session. The check fails on them until that is
+  explained.
+
 Size and Vt
 ===========
 
