@@ -233,7 +233,7 @@ def check_run(run, bank_dir, flat_dir, out):
             least = min(selected, key=lambda row: row[7])
             summary += f" {name} worst {least[7]:.1f} ps ({least[0]}/{least[4]})"
     over = sum(1 for row in rows if row[7] < 0)
-    summary += f" over {over} no_figure {len(failures)}"
+    summary += f" over {over} no_figure {len({tuple(failure.split(':')[0].split()) for failure in failures})}"
     out.insert(0, summary)
     for instance in INSTANCES:
         for check in ("setup", "hold"):
