@@ -606,13 +606,15 @@ Power-up asserts both.
 ``rt_rst_n`` alone
 ------------------
 
-Let ``rt_rst_n`` fall in cycle *f*. The logic is reset at edge *f* + 2, and each
-``rt_clk`` output has its reset value from cycle *f* + 3 until the release. A
-transfer that completes in cycles *f* to *f* + 2 is lost with the rest of the cache
-state, and no lookup accepted before the reset is answered after cycle *f* + 2. The
-L2 partner is reset by the same ``rt_rst_n``, so it drops its outstanding requests
-and holds no credit. SRAM contents are kept, and the sweep then writes all tags
-invalid.
+Let ``rt_rst_n`` fall in cycle *f*. ``lkpN_req_ready``, ``lkpN_rsp_valid`` and
+``swap_ready`` are low from cycle *f* + 1, so the lookup and swap ports take and give
+nothing while the logic behind them is in reset. The rest of the logic is reset at
+edge *f* + 2, and each ``rt_clk`` output has its reset value from cycle *f* + 3 until
+the release. A transfer that completes in cycles *f* to *f* + 2 is lost with the rest
+of the cache state, and no lookup accepted before the reset is answered after cycle
+*f*. The L2 partner is reset by the same ``rt_rst_n``, so it drops its outstanding
+requests and holds no credit. SRAM contents are kept, and the sweep then writes all
+tags invalid.
 
 Let edge 0 be the first ``rt_clk`` edge at which ``rt_rst_n`` is sampled high.
 

@@ -115,6 +115,9 @@ module itc_lookup_port #(
     if (judged) begin
       if (!rsp_ready)
         note_ready_low(PORT);
+      if ((req_ready || rsp_valid) && cycle > fall_edge && cycle < fall_edge + 4)
+        fail($sformatf("port %0d: req_ready or rsp_valid high %0d cycles after rt_rst_n fell", PORT,
+                       cycle - fall_edge));
       if (rst_n && since_release < OPEN_CYCLE && req_ready && cycle >= fall_edge + 3)
         fail($sformatf("port %0d: lkp%0d_req_ready high in cycle %0d after reset", PORT, PORT, since_release));
       if (rst_n && since_release == OPEN_CYCLE && !req_ready)

@@ -55,6 +55,8 @@ module itc_swap_source (
       settling.delete();
 
     if (judged) begin
+      if (swap_ready && cycle > fall_edge && cycle < fall_edge + 4)
+        fail($sformatf("swap_ready high %0d cycles after rt_rst_n fell", cycle - fall_edge));
       if (rst_n && since_release < OPEN_CYCLE && swap_ready && cycle >= fall_edge + 3)
         fail($sformatf("swap_ready high in cycle %0d after reset", since_release));
       if (rst_n && since_release == OPEN_CYCLE && !swap_ready)
