@@ -422,6 +422,36 @@ reset_sim:
 	  echo "the reset check fails on tests/cases/reset_x_bad.args, as it must"; \
 	fi
 
+# MUTANT PROOFS
+# Each case patches a copy of one RTL module with a drawn mutant that no test at
+# the top's ports can catch, and proves the copy equal to the module at its
+# outputs from a start of zeros. The bad case inverts another bit of the drain
+# counter, which moves the BIST start, and must fail.
+MUTANT_DIR ?= build/mutant_proofs
+MUTANT_CASES := tests/cases/mutant_drain_count.patch tests/cases/mutant_bist_element.patch
+MUTANT_BAD := tests/cases/mutant_drain_count_bad.patch
+.PHONY: mutant_proofs
+
+mutant_proofs:
+	@command -v sby > /dev/null || { echo "sby not found"; exit 1; }
+	@rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)
+	@for case in $(MUTANT_CASES) $(MUTANT_BAD); do \
+	  name=$$(basename $$case .patch); \
+	  source=$$(sed -n 's/^--- \([^ \t]*\).*/\1/p' $$case | head -1); \
+	  test -f "$$source" || { echo "$$case names no RTL file"; exit 1; }; \
+	  patch -s -o - $$source $$case > $(MUTANT_DIR)/$$name.sv || exit 1; \
+	  sed -e "s|@MODULE@|$$(basename $$source .sv)|g" -e "s|@GOLD@|$(CURDIR)/$$source|" \
+	      -e "s|@GATE@|$(CURDIR)/$(MUTANT_DIR)/$$name.sv|" scripts/mutant_equiv.sby > $(MUTANT_DIR)/$$name.sby; \
+	  timeout 600 sby -f -d $(MUTANT_DIR)/$$name $(MUTANT_DIR)/$$name.sby > $(MUTANT_DIR)/$$name.log 2>&1; \
+	  if test $$case = $(MUTANT_BAD); then \
+	    grep -q "DONE (FAIL" $(MUTANT_DIR)/$$name.log || { echo "$$name was not shown to differ"; exit 1; }; \
+	    echo "$$name differs, as it must"; \
+	  else \
+	    grep -q "DONE (PASS" $(MUTANT_DIR)/$$name.log || { echo "$$name was not proved equal"; exit 1; }; \
+	    echo "$$name proved equal"; \
+	  fi; \
+	done
+
 # BENCH TARGETS
 # Hit latency and BIST cycles from the logs of a sign-off bench run, then a
 # log with a slow BIST and no timed hit, which must fail.
