@@ -817,3 +817,104 @@ mutants only. Our own scripts add a scan shift simulation
 through every chain, a four-state reset simulation in which no control output is
 unknown after reset, flat timing across both levels, and a check of the placed design
 against the floorplan and scan targets.
+
+Mutants
+-------
+
+Sign-off draws mutants of the RTL and runs every testbench run against each. A release
+counts only what the main testbench catches, without ``test=bist_faults``. The bank's
+draw is run through the top's testbench with the bank at ``u_bank0``, so for both
+levels a mutant is caught only through the top's ports.
+
+The mutants that the main testbench leaves are listed below. No test at the top's
+ports can catch them with fault-free macros. Two are equivalent, and ``make
+mutant_proofs`` proves each on a patched copy of its module, from a start of zeros,
+against a bad case that must fail. The rest change only signals that the top does not
+read, or BIST results that a fault-free macro cannot show.
+
+.. list-table:: Mutants left by the main testbench
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Draw
+     - Mutation
+     - Effect
+   * - top, control, 95
+     - bit 2 of the drain counter's next value inverted (``itc_top_test``)
+     - Equivalent. The counter takes its cleared value in every cycle of OPEN, which
+       lies between every reset and every DRAIN. With bit 2 inverted after each
+       increment it runs 4, 1, 6, 3, 0, 5, 2, 7, 12, 9, 14, 11, 8, 13, 10, 15, so
+       BIST still starts on the sixteenth drained cycle.
+   * - top, control, 102
+     - the element counter of ``u_bank2``'s BIST engine not cleared at start
+     - Equivalent. The element counter is zero whenever the engine is idle: reset
+       clears it, the last operation of a run takes it from 5 to 0, and a start is
+       taken only while the engine is idle.
+   * - top, all, 3, 5 and 19
+     - the fail bit never set in the record collar of ``u_bank3``, transform collar
+       0 of ``u_bank2`` and tag collar 2 of ``u_bank3``
+     - Only a faulty cell shows it (``test=bist_faults``).
+   * - bank, all, 23
+     - ``e3_id`` keeps loading while ``rst_n`` is low
+     - None at the top's ports. The top's reset pipeline holds each bank's ``rst_n``
+       low for at least two edges, and at the second ``e3_id`` loads zero from the
+       E2 register and the replay issue select, both cleared at the first. Only a
+       one-edge ``rst_n`` leaves a value, and it reaches ``res_id`` while
+       ``res_valid`` is low.
+   * - bank, all, 27
+     - bit 0 of the replay queue's ``issue_kind`` stuck at 1
+     - ``res_kind`` of a replay result reads 1 instead of 0. The top does not read
+       ``res_kind``, so only a testbench at the bank's own ports could see it.
+   * - bank, all, 5 and 30
+     - the checkerboard no longer alternating by address in the even bits of root
+       macro 0, or in the odd bits of transform macro 1
+     - The collar writes and expects the same weaker pattern, so a fault-free macro
+       passes. Only a coupled cell shows it, and ``test=bist_faults`` catches both.
+   * - bank, all, 26
+     - transform macro 1's mismatch stuck at 0
+     - Its fail bit never sets, which only a faulty cell shows (``test=bist_faults``).
+   * - bank, control, 97
+     - every BIST operation a write
+     - No compare is made, which only a faulty cell shows (``test=bist_faults``).
+   * - bank, control, 94
+     - the miss queue's order entries not reset
+     - ``miss_pend`` differs while ``miss_valid`` is low. The sequencer takes a
+       bank's miss fields only with its valid, so the top's ports see nothing.
+
+The top's third control survivor of run R22 (101), ``swap_ready`` cleared by the
+pipelined reset alone, stays high for two cycles after ``rt_rst_n`` falls. It is
+caught since the testbench's lookup and swap checks cover cycles *f* + 1 to *f* + 3
+of a reset (interface specification, Resets).
+
+.. list-table:: Caught by the main testbench alone
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Draw
+     - Before
+     - After
+     - Bar at a release
+   * - top, all 30
+     - 27 (90.0%)
+     - 27 (90.0%)
+     - 85%
+   * - top, control 20
+     - 17 (85.0%)
+     - 18 (90.0%)
+     - 70%
+   * - bank, all 30
+     - 25 (83.3%)
+     - 25 (83.3%)
+     - 85%
+   * - bank, control 20
+     - 18 (90.0%)
+     - 18 (90.0%)
+     - 70%
+
+The figures before are from the sign-off runs of R22 (top) and R21 (bank). The
+figures after are from ``signoff run --only mutants`` with the testbench of commit
+7606c01, on the same draws. The bank's draw stays under its bar, because two of its
+five survivors cannot be seen at the top's ports and three need a faulty macro. With
+fault-free macros only the ``res_kind`` mutant changes a bank port in operation that
+the specification allows, and only a testbench at the bank's own ports, counted as
+the bank's main testbench, would catch it.
