@@ -504,30 +504,186 @@ Test
 Collars and BIST
 ----------------
 
-Each SRAM wrapper holds a collar: a mux on address, data and enables between the
-caller's registers and the macro pins, and a compare tap on the read data. The collar
-makes the expected read data from the broadcast pattern one cycle after the read and
-sets its sticky fail bit on a mismatch. A 64-deep macro takes no operation, and
-compares nothing, when the BIST address is 64 or above. The regfile collar reads
-through the read port and writes through the write port with a full mask.
+Every SRAM sits in its own wrapper, which holds the collar, and each partition has its
+own engine. The test controller at the top starts all five engines together.
 
-Each bank has one engine for its 10 macros, and the top has one for the 2 predictor
-macros. Each engine runs March C- twice, with a solid and then a checkerboard
-background, one operation per cycle:
+.. list-table:: Collar and BIST RTL
+   :header-rows: 1
+   :widths: 20 38 42
 
-* March C- is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), which is
-  10 operations per address;
-* two backgrounds and 256 addresses give 10 x 2 x 256 = 5,120 operation cycles in a
-  bank, and 1,280 at the top with 64 addresses;
-* start, clear and the last compare add a few cycles, and the bank's tag sweep 64, so
-  a run takes about 5,190 cycles, a quarter of the limit of 20,000.
+   * - Module
+     - Instances
+     - Holds
+   * - ``itc_sram_tag``
+     - ``u_bankN.u_tags.g_way[0..3].u_sram``
+     - ``fakeram7_64x28`` and its collar, idle at BIST addresses 64 and above
+   * - ``itc_sram_data``
+     - ``u_bankN.u_data.g_transform[0..2].u_sram``, ``u_bankN.u_data.g_root[0..1].u_sram``
+     - ``fakeram_256x128`` and its collar
+   * - ``itc_sram_record``
+     - ``u_bankN.u_data.u_record``
+     - ``fakeram_256x64`` and its collar
+   * - ``itc_sram_pred``
+     - ``u_pred.g_macro[0..1].u_sram``
+     - ``fakeregfile_64x64`` and its collar, reading through the read port and writing
+       through the write port with a full mask
+   * - ``itc_bist_engine``
+     - ``u_bankN.u_bist`` (``DEPTH_BITS`` 8), ``u_bist`` at the top (``DEPTH_BITS`` 6)
+     - March C- sequencer and the registered broadcast bus to its collars
+   * - ``itc_bank_sweep``
+     - ``u_bankN.u_sweep``
+     - registers ``bist_start``, starts the bank's engine, runs the tag sweep after it
+       and drives ``busy`` and ``bist_done``
+   * - ``itc_reg_file``
+     - ``u_regs.u_file``
+     - BIST_CTRL write to ``bist_request``, BIST_STATUS, BIST_FAIL_LO and _HI,
+       BIST_CYCLES
+   * - ``itc_top_test``
+     - ``u_test``
+     - admission, drain, ``bist_start``, the fail bits, ``bist_done``, ``bist_fail``,
+       the cycle count and the predictor sweep
 
-The test controller is started over AHB-Lite. It closes admission, waits until all
-accepted lookups have been answered and all misses have finished (all idle for 16
-cycles), pulses ``bist_start`` to the five engines and collects ``bist_done`` and the
-42 fail bits. After a run the banks sweep their tags and the top its counters, as
-after reset, and admission reopens. The drain keeps BIST from overwriting an entry
-between its two fills.
+The collar is a mux on address, data and enables between the caller's registers and
+the macro pins, and a compare tap on the read data. The engine drives every collar of
+its partition over a bus that leaves flops (active, enable, write, address, value,
+checkerboard, clear), since the collars are spread over the partition. A collar forms
+the write pattern from value, checkerboard and address bit 0. It registers the
+expected word with each read and compares it with the macro's read data in the next
+cycle, and a mismatch sets its sticky fail flag. The clear line resets the flags at
+each start and is held high while the engine is in reset. A 64-deep collar on the
+bank's bus takes no operation and compares nothing at addresses 64 and above.
+
+The march is March C-, one operation per cycle, run once with a solid background and
+once with a checkerboard:
+
+.. list-table:: March elements in the order run
+   :header-rows: 1
+   :widths: 12 18 30 40
+
+   * - Element
+     - Address order
+     - Operations
+     - Cycles per address
+   * - 0
+     - up
+     - w0
+     - 1
+   * - 1
+     - up
+     - r0, w1
+     - 2
+   * - 2
+     - up
+     - r1, w0
+     - 2
+   * - 3
+     - down
+     - r0, w1
+     - 2
+   * - 4
+     - down
+     - r1, w0
+     - 2
+   * - 5
+     - up
+     - r0
+     - 1
+
+Data 0 is the background and 1 its complement. The solid background is all zeros. In
+the checkerboard, even bits of a word take address bit 0 and odd bits its complement,
+so neighbouring bits and neighbouring rows differ. The down elements count the
+address register's complement. Each pass is 10 operations per address, so a run is
+20 cycles per address.
+
+.. list-table:: Cycles by macro, counted from the engine's state machine
+   :header-rows: 1
+   :widths: 22 12 14 24 28
+
+   * - Macro
+     - Engine
+     - Addresses
+     - Operations on the macro
+     - Engine cycles, start to done
+   * - ``fakeram7_64x28``
+     - bank
+     - 256
+     - 10 x 2 x 64 = 1,280
+     - 5,122
+   * - ``fakeram_256x128``
+     - bank
+     - 256
+     - 10 x 2 x 256 = 5,120
+     - 5,122
+   * - ``fakeram_256x64``
+     - bank
+     - 256
+     - 5,120
+     - 5,122
+   * - ``fakeregfile_64x64``
+     - top
+     - 64
+     - 10 x 2 x 64 = 1,280
+     - 1,282
+
+The two cycles over the operations are the last operation's bus register and then its
+read, whose compare reaches the fail flag on the edge at which ``done`` rises. The tag
+macros take their 1,280 operations within the bank engine's 5,120 cycles. The top's
+engine ends after 1,282 cycles and waits for the banks, so BIST_CYCLES is set by the
+banks. Counted from the test controller's start edge:
+
+.. list-table:: One BIST run as BIST_CYCLES counts it
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - ``bist_start`` into the bank's start register, then into its engine
+     - 2
+   * - March C-, two backgrounds, 256 addresses
+     - 5,120
+   * - last operation's bus register, read and compare
+     - 2
+   * - the bank's sweep sees ``done`` rise
+     - 1
+   * - tag sweep
+     - 64
+   * - BIST_CYCLES
+     - 5,189
+
+This equals the 5,189 cycles measured by ``test=bist`` on the RTL and by
+``make gate_bist`` on the routed netlists of both levels (R21, R22), so the count and
+the measurement agree. The lower bound of 5,184 in the interface specification (Test
+pins and BIST) is the operations and the sweep alone. A run uses a quarter of the
+limit of 20,000 cycles.
+
+The test controller is started by a write of BIST_CTRL. It closes admission, waits
+until all accepted lookups have been answered and all misses have finished (all idle
+for 16 cycles), pulses ``bist_start`` to the five engines and waits for the bank
+sweeps and the top engine to finish. Then it sweeps the predictor counters, as after
+reset, and admission reopens. The drain keeps BIST from overwriting an entry between
+its two fills.
+
+A failure is reported through three registers in turn:
+
+* each collar's sticky flag is registered at the bank's ``bist_fail`` port, bits [3:0]
+  tag ways, [6:4] transform, [8:7] root and [9] record;
+* ``u_test`` registers the 40 bank bits and the 2 predictor bits into the 42 fail bits,
+  bit 10b + k for macro *k* of bank *b* and bits 40 and 41 for the predictor macros,
+  read as BIST_FAIL_LO [31:0] and BIST_FAIL_HI [9:0];
+* the pin ``bist_fail`` is a register on the OR of those 42 bits, and BIST_STATUS[1]
+  is that OR as read.
+
+``bist_done`` and BIST_STATUS[0] are one register, cleared at the start edge and set
+on the edge after the last bank's ``bist_done`` rises. The fail bits are valid from
+then on. The previous run's bits stay visible for the first few cycles of a run,
+while ``bist_done`` is low, until the collars' clear has passed through. ``rt_rst_n``
+clears all of them.
+
+The fault bench (``test=bist_faults``) puts stuck cells into the even-numbered macros
+and then the odd-numbered ones, then coupled cells, which only the checkerboard finds,
+and then none. After each run it checks BIST_STATUS, both fail registers and the two
+pins against the macros it spoiled, so every fail bit is seen set and then cleared by
+the next run. It passed on the RTL of commit 50e6bad.
 
 Scan
 ----
