@@ -1629,6 +1629,9 @@ module itc_tb;
     longint requested_at;
     longint closed_from;
     bit [31:0] value;
+    bit [31:0] status;
+    bit [31:0] fail_low;
+    bit [31:0] fail_high;
     watchdog = 30000;
     u_l2.latency_min = 16;
     u_l2.latency_max = 24;
@@ -1667,9 +1670,15 @@ module itc_tb;
     cycles(100);
 
     // results
-    reg_expect(REG_BIST_STATUS, 1);
-    reg_expect(REG_BIST_FAIL_LO, 0);
-    reg_expect(REG_BIST_FAIL_HI, 0);
+    reg_read(REG_BIST_STATUS, status);
+    reg_read(REG_BIST_FAIL_LO, fail_low);
+    reg_read(REG_BIST_FAIL_HI, fail_high);
+    $display("BIST_RESULT BIST_STATUS %h BIST_FAIL_HI %h BIST_FAIL_LO %h bist_done %b bist_fail %b", status,
+             fail_high, fail_low, bist_done, bist_fail);
+    if (status !== 1)
+      fail($sformatf("register %h reads %h, expected %h", REG_BIST_STATUS, status, 32'h1));
+    if (fail_low !== 0 || fail_high !== 0)
+      fail($sformatf("BIST_FAIL reads %h_%h, expected 0", fail_high, fail_low));
     reg_read(REG_BIST_CYCLES, value);
     $display("BIST_CYCLES %0d", value);
     if (value < 5184 || value > 20000)
