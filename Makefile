@@ -501,29 +501,43 @@ bump_sources:
 
 # GATE-LEVEL BIST
 # The bench's BIST test on the final netlists of both levels, from three
-# random starts and one at all ones, then the same netlists with the write
-# enable of one tag SRAM tied low, which must fail in the BIST.
+# random starts and one at all ones. Then the bad cases, each of which BIST
+# must report: the write enable of one tag SRAM tied low in the netlist, and
+# one stuck cell in one macro of each kind, put in the SRAM models by the
+# bench's fault model. Each stuck cell must set its own fail bit alone, so
+# the same cells on the netlist with the tied write enable must fail that
+# check. The stuck-cell runs use the binary of the run they follow.
 GATE_TOP ?= build/itc_top/6_final.v
 GATE_BANK ?= build/itc_bank/6_final.v
 GATE_DIR ?= build/gate_bist
 GATE_BAD := tests/cases/gate_bist_tied_we.txt
+GATE_STUCK := tests/cases/gate_bist_stuck_cells.txt
+GATE_BIST := $(PYTHON_EXE) scripts/gate_bist.py --top-netlist $(GATE_TOP) --bank-netlist $(GATE_BANK) --jobs $(NUM_THREADS)
 .PHONY: gate_bist gate_bist_bad
 
 gate_bist:
 	@mkdir -p $(GATE_DIR)
-	$(PYTHON_EXE) scripts/gate_bist.py --top-netlist $(GATE_TOP) --bank-netlist $(GATE_BANK) \
-	  --out $(GATE_DIR)/run --jobs $(NUM_THREADS)
+	$(GATE_BIST) --out $(GATE_DIR)/run
 	@$(MAKE) --no-print-directory gate_bist_bad
 
 gate_bist_bad:
 	@mkdir -p $(GATE_DIR)
-	@if $(PYTHON_EXE) scripts/gate_bist.py --top-netlist $(GATE_TOP) --bank-netlist $(GATE_BANK) --edits $(GATE_BAD) \
-	    --out $(GATE_DIR)/bad --jobs $(NUM_THREADS) > $(GATE_DIR)/bad.log 2>&1; then \
+	@if $(GATE_BIST) --edits $(GATE_BAD) --out $(GATE_DIR)/bad > $(GATE_DIR)/bad.log 2>&1; then \
 	  echo "the gate BIST passed $(GATE_BAD)"; exit 1; \
 	fi
 	@grep -q "^gate_bist FAIL: .*BENCH FAIL" $(GATE_DIR)/bad.log && grep -q "bist_fail 1" $(GATE_DIR)/bad/bench_seed1.log || \
 	  { cat $(GATE_DIR)/bad.log; echo "the gate BIST on $(GATE_BAD) failed without a BIST fail"; exit 1; }
 	@echo "the gate BIST fails $(GATE_BAD), as it must: $$(grep '^ERROR' $(GATE_DIR)/bad/bench_seed1.log | head -1)"
+	@$(GATE_BIST) --stuck $(GATE_STUCK) --out $(GATE_DIR)/run > $(GATE_DIR)/stuck.log 2>&1 || \
+	  { cat $(GATE_DIR)/stuck.log; echo "the gate BIST did not report each cell of $(GATE_STUCK) alone"; exit 1; }
+	@grep "^run stuck" $(GATE_DIR)/stuck.log
+	@echo "the gate BIST reports each cell of $(GATE_STUCK), its macro alone, as it must"
+	@if $(GATE_BIST) --edits $(GATE_BAD) --stuck $(GATE_STUCK) --out $(GATE_DIR)/bad > $(GATE_DIR)/stuck_bad.log 2>&1; then \
+	  echo "the stuck-cell check passed beside $(GATE_BAD)"; exit 1; \
+	fi
+	@grep -Eq "^gate_bist FAIL: ([0-9]+) of \1 stuck cells not reported alone, stuck1: fail bits .* are set besides" $(GATE_DIR)/stuck_bad.log || \
+	  { cat $(GATE_DIR)/stuck_bad.log; echo "the stuck-cell check beside $(GATE_BAD) failed for another reason"; exit 1; }
+	@echo "the stuck-cell check fails beside $(GATE_BAD), as it must: $$(grep -o 'fail bits .* besides [0-9]*' $(GATE_DIR)/stuck_bad.log | head -1)"
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the bank's views from its routed database,

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import hashlib
 import json
 import os
 import re
@@ -21,6 +22,7 @@ BANK_MACROS = {"fakeram_256x128": 5, "fakeram_256x64": 1, "fakeram7_64x28": 4}
 KIT_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 KIT_FLAVORS = {"L": "LVT", "SL": "SLVT"}
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
+FAULT_MODEL = "tb/itc_sram_fault.sv"
 
 
 class GateError(Exception):
@@ -106,6 +108,66 @@ def apply_edits(text, module, instances, edits):
     return text
 
 
+# STUCK CELLS
+# A case file lists one stuck cell a line, "stuck PATH ADDRESS BIT VALUE", the
+# path from itc_top down to the macro instance. Each cell gets a run of its own.
+def read_stuck(path):
+    cells = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 5 or words[0] != "stuck" or not all(word.isdigit() for word in words[2:]) \
+                    or words[4] not in ("0", "1"):
+                raise GateError(f"{path}:{number}: unparsed line: {line.rstrip()}")
+            cells.append((words[1], int(words[2]), int(words[3]), int(words[4])))
+    if not cells:
+        raise GateError(f"{path}: no stuck cells")
+    return cells
+
+
+# Fail bit 10b + k is macro k of bank b, in the order of the bank's bist_fail
+# port, and bits 40 and 41 are the predictor's two macros.
+def fail_bit(path):
+    bank = re.match(r"u_bank(\d)\.(.*)$", path)
+    if not bank:
+        predictor = re.fullmatch(r"u_pred\.g_macro\[([01])\]\.u_sram\.u_macro", path)
+        return ("itc_top", path, 40 + int(predictor.group(1))) if predictor else None
+    number, inside = int(bank.group(1)), bank.group(2)
+    patterns = ((r"u_tags\.g_way\[([0-3])\]\.u_sram\.u_macro", 0),
+                (r"u_data\.g_transform\[([0-2])\]\.u_sram\.u_macro", 4),
+                (r"u_data\.g_root\[([01])\]\.u_sram\.u_macro", 7),
+                (r"u_data\.u_record\.u_macro()", 9))
+    for pattern, first in patterns:
+        match = re.fullmatch(pattern, inside)
+        if match and number < BANKS:
+            return ("itc_bank", inside, 10 * number + first + int(match.group(1) or 0))
+    return None
+
+
+def check_stuck(cells, top_instances, bank_instances):
+    sizes = {"fakeram7_64x28": (64, 28), "fakeram_256x128": (256, 128), "fakeram_256x64": (256, 64),
+             "fakeregfile_64x64": (64, 64)}
+    checked = []
+    for path, address, bit, value in cells:
+        found = fail_bit(path)
+        if not found:
+            raise GateError(f"stuck cell in {path}, which is no SRAM macro with a BIST fail bit")
+        module, instance, fail = found
+        instances = top_instances if module == "itc_top" else bank_instances
+        if module == "itc_bank" and top_instances.get(path.split(".", 1)[0], ("",))[0] != "itc_bank":
+            raise GateError(f"no itc_bank instance {path.split('.', 1)[0]} in the top netlist")
+        if instance not in instances:
+            raise GateError(f"no instance {instance} in the {module} netlist")
+        master = instances[instance][0]
+        depth, width = sizes.get(master, (0, 0))
+        if address >= depth or bit >= width:
+            raise GateError(f"address {address}, bit {bit} is outside {path}, a {master}")
+        checked.append((path, address, bit, value, master, fail))
+    return checked
+
+
 # NETLISTS
 def load_netlist(path, module, out, edits):
     try:
@@ -123,7 +185,7 @@ def load_netlist(path, module, out, edits):
     copy = os.path.join(out, f"{module}.v")
     with open(copy, "w") as handle:
         handle.write(text)
-    return copy, masters
+    return copy, masters, instances
 
 
 def check_macros(top_masters, bank_masters):
@@ -226,18 +288,34 @@ def cell_models(out, platform, masters, timeout):
 
 
 # BUILD AND RUN
+# A binary is built again only when the command or a source changes, so the
+# stuck-cell runs can use the binary of the passing runs.
 def build(args, out, files, bench_top, timescale):
     obj = os.path.join(out, "obj")
+    binary = os.path.join(obj, "bench")
     command = ["verilator", "--binary", "--timing", "--timescale", timescale, "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
-               "--x-initial", "unique", "--x-assign", "unique", "-j", str(args.jobs),
+               "--x-initial", "unique", "--x-assign", "unique",
                "--Mdir", obj, "--top-module", bench_top, "-o", "bench",
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"] + files
+    digest = hashlib.sha256(" ".join(command).encode())
+    for path in files:
+        with open(os.path.join(ROOT, path), "rb") as handle:
+            digest.update(handle.read())
+    stamp = os.path.join(out, "build.sha256")
+    if os.path.isfile(binary) and os.path.isfile(stamp):
+        with open(stamp) as handle:
+            if handle.read().strip() == digest.hexdigest():
+                return binary, None
+    if os.path.isfile(stamp):
+        os.remove(stamp)
     started = time.time()
-    status = run(command, out, "build.log", args.build_timeout, cwd=ROOT)
-    if status or not os.path.isfile(os.path.join(obj, "bench")):
+    status = run(command[:1] + ["-j", str(args.jobs)] + command[1:], out, "build.log", args.build_timeout, cwd=ROOT)
+    if status or not os.path.isfile(binary):
         raise GateError(f"verilator failed ({status}), see {out}/build.log\n{tail(os.path.join(out, 'build.log'))}")
-    return os.path.join(obj, "bench"), time.time() - started
+    with open(stamp, "w") as handle:
+        handle.write(digest.hexdigest() + "\n")
+    return binary, time.time() - started
 
 
 # Each start runs on the same binary. Verilator is two-state, so a random
@@ -285,6 +363,45 @@ def judge(status, lines, log):
     return f"{reason} (see {log})", None
 
 
+def judge_stuck(status, lines, log, cell):
+    path, fail = cell[0], cell[5]
+    armed = [line for line in lines if line.startswith("STUCK_CELL ")]
+    named = [line for line in armed if re.sub(r"[\\ ]", "", line.split()[1]).endswith(f".{path}.u_fault")]
+    results = [re.match(r"BIST_RESULT BIST_STATUS ([0-9a-f]{8}) BIST_FAIL_HI ([0-9a-f]{8}) BIST_FAIL_LO ([0-9a-f]{8}) "
+                        r"bist_done ([01]) bist_fail ([01])$", line) for line in lines if line.startswith("BIST_RESULT")]
+    cycles = [int(match.group(1)) for match in (re.match(r"BIST_CYCLES (\d+)$", line) for line in lines) if match]
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    summary = None
+    if status:
+        reason = f"the bench ended with status {status}"
+    elif len(armed) != 1 or len(named) != 1:
+        reason = f"{len(armed)} SRAM models took the stuck cell, {len(named)} of them {path}"
+    elif not verdicts:
+        reason = "no BENCH line"
+    elif not results or not results[0]:
+        reason = "no BIST_RESULT line" if not results else "unparsed BIST_RESULT line"
+    elif not cycles:
+        reason = "no BIST_CYCLES line"
+    else:
+        state, high, low, done, failed = results[0].groups()
+        fails = int(high, 16) << 32 | int(low, 16)
+        others = [index for index in range(64) if fails >> index & 1 and index != fail]
+        summary = (f"BIST_STATUS {state}, BIST_FAIL {high}_{low}, bist_done {done}, bist_fail {failed}, "
+                   f"BIST_CYCLES {cycles[0]}")
+        if int(state, 16) & 3 != 3 or done != "1" or failed != "1":
+            reason = "BIST did not end with its fail flag set"
+        elif not fails >> fail & 1:
+            reason = f"BIST missed the stuck cell, fail bit {fail} is clear"
+        elif others:
+            reason = f"fail bits {', '.join(map(str, others))} are set besides {fail}"
+        elif cycles[0] > BIST_LIMIT:
+            reason = f"BIST_CYCLES {cycles[0]} over {BIST_LIMIT}"
+        else:
+            return None, summary
+        reason += f", {summary}"
+    return f"{reason} (see {log})", summary
+
+
 def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser = argparse.ArgumentParser(description="BIST run of the bench on the gate netlists of itc_top and itc_bank")
@@ -293,6 +410,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--platform", default=os.path.join(flow_home, "platforms/asap7"))
     parser.add_argument("--edits", help="case file of pins to tie in the netlists before the run")
+    parser.add_argument("--stuck", help="case file of stuck SRAM cells, one run each, which BIST must report")
     parser.add_argument("--seeds", default="1,2,3", help="random starts, besides the start at all ones")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--build-timeout", type=int, default=3600)
@@ -307,14 +425,16 @@ def main():
         os.makedirs(out, exist_ok=True)
         bench_top, bench_files, timescale, period = bench_setup()
         edits = read_edits(args.edits) if args.edits else []
+        stuck = read_stuck(args.stuck) if args.stuck else []
         strange = [edit[0] for edit in edits if edit[0] not in ("itc_top", "itc_bank")]
         if strange:
             raise GateError(f"{args.edits} edits module {strange[0]}, which is neither itc_top nor itc_bank")
 
         # Netlists
-        top, top_masters = load_netlist(args.top_netlist, "itc_top", out, edits)
-        bank, bank_masters = load_netlist(args.bank_netlist, "itc_bank", out, edits)
+        top, top_masters, top_instances = load_netlist(args.top_netlist, "itc_top", out, edits)
+        bank, bank_masters, bank_instances = load_netlist(args.bank_netlist, "itc_bank", out, edits)
         macros = check_macros(top_masters, bank_masters)
+        stuck = check_stuck(stuck, top_instances, bank_instances)
         print(f"netlists: itc_top {sum(top_masters.values())} instances, itc_bank {sum(bank_masters.values())} "
               f"instances, {macros} SRAM macros")
 
@@ -325,15 +445,37 @@ def main():
         if unknown:
             raise GateError(f"no model for {', '.join(sorted(unknown)[:5])}")
         macro_models = [os.path.join(ROOT, "rtl/macros", f"{name}.sv") for name in sorted(TOP_MACROS | BANK_MACROS)]
-        for path in macro_models:
+        for path in macro_models + [os.path.join(ROOT, FAULT_MODEL)]:
             if not os.path.isfile(path):
                 raise GateError(f"no SRAM model {path}")
         cells, from_liberty, own = cell_models(out, args.platform, masters, args.build_timeout)
         print(f"models: {from_liberty} kit cells from Liberty, {own} from own models")
 
         # Build
-        binary, seconds = build(args, out, [cells] + macro_models + [bank, top] + bench_files, bench_top, timescale)
-        print(f"build: {seconds:.0f} s")
+        # The fault model is bound into every SRAM model and stays idle without
+        # its plusargs, so the passing runs and the stuck-cell runs share a binary.
+        binary, seconds = build(args, out, [cells] + macro_models + [bank, top] + bench_files
+                                + [os.path.join(ROOT, FAULT_MODEL)], bench_top, timescale)
+        print(f"build: {seconds:.0f} s" if seconds is not None else "build: same inputs, binary reused")
+
+        # Stuck cells
+        if stuck:
+            failures = []
+            for number, cell in enumerate(stuck, 1):
+                path, address, bit, value, master, fail = cell
+                name = f"stuck{number}"
+                plusargs = ["+verilator+seed+1", "+verilator+rand+reset+2", f"+stuck_macro={path}",
+                            f"+stuck_address={address}", f"+stuck_bit={bit}", f"+stuck_value={value}"]
+                start = f"seed 1, {path} ({master}) address {address} bit {bit} stuck at {value}"
+                status, lines, seconds = simulate(args, out, binary, period, name, start, plusargs)
+                reason, summary = judge_stuck(status, lines, os.path.join(out, f"bench_{name}.log"), cell)
+                print(f"run {name}: {seconds:.0f} s, {start}, fail bit {fail}: {summary or 'no result'}")
+                if reason:
+                    failures.append(f"{name}: {reason}")
+            if failures:
+                raise GateError(f"{len(failures)} of {len(stuck)} stuck cells not reported alone, {failures[0]}")
+            print(f"gate_bist stuck PASS: each of {len(stuck)} stuck cells reported by BIST, its macro alone")
+            return 0
 
         # Runs
         failures = []
@@ -342,7 +484,7 @@ def main():
         for name, start, plusargs in runs:
             status, lines, seconds = simulate(args, out, binary, period, name, start, plusargs)
             reason, cycles = judge(status, lines, os.path.join(out, f"bench_{name}.log"))
-            summary = [line for line in lines if line.startswith(("bist_done rose", "BIST_CYCLES", "BENCH"))]
+            summary = [line for line in lines if line.startswith(("bist_done rose", "BIST_RESULT", "BIST_CYCLES", "BENCH"))]
             print(f"run {name}: {seconds:.0f} s, {start}: {', '.join(summary)}")
             if reason:
                 failures.append(f"{name}: {reason}")
