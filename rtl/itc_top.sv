@@ -204,6 +204,7 @@ module itc_top (
   logic [1:0][39:0]      retry_head;
   logic [1:0]            retry_grant;
   logic [1:0]            retry_push;
+  logic [1:0]            retry_write;
   logic [1:0][39:0]      retry_data;
   logic [1:0]            retry_free;
   logic [1:0]            retry_idle;
@@ -219,6 +220,7 @@ module itc_top (
       .free_entry  (retry_free[port]),
       .push        (retry_push[port]),
       .push_data   (retry_data[port]),
+      .write       (retry_write[port]),
       .pop         (retry_grant[port]),
       .can_reserve (can_reserve[port]),
       .head_valid  (retry_valid[port]),
@@ -423,6 +425,7 @@ module itc_top (
     .ack_entry     (ack_entry),
     .retry_push    (retry_push),
     .retry_data    (retry_data),
+    .retry_write   (retry_write),
     .retry_free    (retry_free),
     .port_stall    (port_stall),
     .delivered     (delivered),

@@ -32,6 +32,7 @@ module itc_top_response (
   // retry queues
   output logic [1:0]            retry_push,
   output logic [1:0][39:0]      retry_data,
+  output logic [1:0]            retry_write,
   output logic [1:0]            retry_free,
 
   output logic [1:0]            port_stall,
@@ -87,14 +88,17 @@ module itc_top_response (
     // Lookups and retries that do not reach E6 go back to the port's retry queue.
     assign retry_push[port] = result_valid & ~replay & ((status == STATUS_BOUNCED) | top_bounce);
     assign retry_data[port] = {ray_tag, id};
+    assign retry_write[port] = result_valid & ~replay;
     assign retry_free[port] = result_valid & ~replay & ((status == STATUS_QUEUED) | load[port]);
     assign bounced[port] = result_valid & ((status == STATUS_BOUNCED) | top_bounce);
 
     // E6 REGISTER
-    // One clock gate a group of bits, not one for all 720. Under a single gate
-    // the gate's clock ran 320 ps ahead of the port's registers at SS, and
-    // lkp0_rsp_ready, which arrives 400 ps into the cycle, missed the gate's
-    // enable by 95 ps. A gate of 45 registers stands one tree level above them.
+    // rsp_ready reaches no clock gate. It arrives 400 ps into the cycle, and a
+    // gate's clock runs about 225 ps ahead of its registers at SS, so as the
+    // gate's enable it missed setup by 95 ps in the sign-off run. The gates
+    // open on every hit and the flops hold through their data input while
+    // the register is not free. A gate of 45 registers stands one tree level
+    // above them, which also gives the bank results more time to the enable.
     assign response = {ray_tag, data};
 
     for (genvar group = 0; group < 720 / RESPONSE_GROUP; group++) begin : g_group
@@ -102,13 +106,14 @@ module itc_top_response (
 
       itc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (load[port]),
+        .enable      (hit),
         .test_enable (scan_en),
         .gclk        (group_clk)
       );
 
       always_ff @(posedge group_clk) begin
-        rsp_register[group * RESPONSE_GROUP +: RESPONSE_GROUP] <= response[group * RESPONSE_GROUP +: RESPONSE_GROUP];
+        if (register_free)
+          rsp_register[group * RESPONSE_GROUP +: RESPONSE_GROUP] <= response[group * RESPONSE_GROUP +: RESPONSE_GROUP];
       end
     end
 

@@ -9,6 +9,7 @@ module itc_top_retry #(
   input  logic           free_entry,     // lookup or retry delivered or queued
   input  logic           push,           // lookup or retry bounced
   input  logic [39:0]    push_data,      // {ray_tag, instance_id}
+  input  logic           write,          // a result of this port, so push_data may be bounced
   input  logic           pop,            // retry granted
   output logic           can_reserve,
   output logic           head_valid,
@@ -49,6 +50,11 @@ module itc_top_retry #(
   assign idle = used == '0;
 
   // ENTRIES
+  // The entry at write_ptr takes push_data on every result of the port, and
+  // only a push makes it valid. A bounce at the top depends on rsp_ready,
+  // which arrives too late for a clock gate's enable. The entry is free
+  // whenever a result arrives, because that result's lookup holds a
+  // reservation that no stored entry uses.
   logic [39:0]    entry [DEPTH];
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
@@ -57,7 +63,7 @@ module itc_top_retry #(
 
     itc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (write_ptr == PTR_BITS'(index))),
+      .enable      (write & (write_ptr == PTR_BITS'(index))),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
@@ -95,6 +101,10 @@ module itc_top_retry #(
         else $error("retry pop from an empty queue");
       assert (stored <= used)
         else $error("retry queue holds more entries than it reserved");
+      assert (!(write && stored == COUNT_BITS'(DEPTH)))
+        else $error("retry entry written while the queue is full");
+      assert (!(push && !write))
+        else $error("retry push without a result");
     end
   end
 `endif
