@@ -61,8 +61,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # over a bank is carried mostly by M7 from the M6 crossings to the nearest
 # M8 strap: with M7 made ideal, the own drop estimate (scripts/ir_estimate.tcl)
 # on R22's placed top fell from 24.4 to 8.8 mV on VDD. Widening the straps
-# from 0.288 um took 4.5 mV off VDD and VSS. M7 is not a crowded layer at
-# the top's cut lines, which cross the band on M2, M4 and M6.
+# from 0.288 um took 4.5 mV off VDD and VSS. Each pair now blocks about 21
+# M7 tracks instead of 13, which takes the notch's bottom-edge cut from
+# 46% to about 54% of the router's tracks.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
 
 # M6 straps over the banks' data rows are widened, because those rows draw
@@ -101,7 +102,10 @@ foreach box $bank_boxes {
 # a pitch, the worst place. One M6 pair now straddles each row's centre line:
 # the own estimate on R22's placed top went from 57.4 to 36.7 mV on VDD. The
 # upper row gets its own offset, since the rows' centres lie 21.7 pitches
-# apart.
+# apart. Much of that gain is the alignment itself: with the M6 and M8 pairs
+# of this grid moved half a pitch off the centre lines, the estimate reads
+# 36.5 mV on VDD and 36.3 mV on VSS, and a bank drawing its current over its
+# whole area sees that figure rather than the aligned one.
 set centres {}
 foreach box $bank_boxes {
   lappend centres [expr {([lindex $box 1] + [lindex $box 2]) / 2}]
