@@ -188,18 +188,20 @@ $(B)/5_2_route.odb: $(SUMS)/drt
 
 # ECO
 # Cells on failing setup paths swap to their SLVT twins on the routed
-# database, ECO_ROUNDS times over, against extracted parasitics.
+# database, ECO_ROUNDS times over, against extracted parasitics. Hold
+# buffers follow, and the nets they change are routed again with the
+# level's iteration limit.
 ECO_ROUNDS ?= 3
 export ECO_ROUNDS
 .PHONY: eco
 eco: $(B)/5_3_eco.odb
 
 $(SUMS)/eco: $(B)/5_2_route.odb FORCE
-	$(call checksum,$< flow/eco.tcl $(COMMON) $(MODE_SDCS) $(BLOCK_VIEWS),LEVEL ECO_ROUNDS,openroad -version;)
+	$(call checksum,$< flow/eco.tcl $(wildcard flow/$(LEVEL)/route.tcl) $(COMMON) $(MODE_SDCS) $(BLOCK_VIEWS),LEVEL ECO_ROUNDS SIGNAL_LAYERS CLOCK_LAYERS DRT_END_ITER,openroad -version;)
 
 $(B)/5_3_eco.odb: $(SUMS)/eco
-	$(call run,5_3_eco,$(OPENROAD) flow/eco.tcl)
-	@grep -h "FLW-0044" $(B)/5_3_eco.log
+	$(call run,5_3_eco,DRT_END_ITER=$(DRT_END_ITER) $(OPENROAD) flow/eco.tcl)
+	@grep -h "FLW-0044\|FLW-0045\|FLW-0021" $(B)/5_3_eco.log
 	@head -4 $(B)/5_3_eco_timing.txt
 
 # FINISHING
