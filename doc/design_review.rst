@@ -6,8 +6,10 @@ Before design work the architecture plan was checked against the requirements by
 working concrete cases through it and recomputing its budgets. Each fault found is
 listed once below with its failing case, its severity, the fix now in the
 specification (the design specification and the interface specification) and the
-test or run that covers it. Rows R-1 to R-6 come from a second reading of the plan, and R-7 from the bank's routing. Every finding was fixed,
-except R-6, which the design already handled.
+test or run that covers it. Rows R-1 to R-6 come from a second reading of the plan, R-7 from the bank's routing,
+and R-8 to R-10 from a reading of two changes made for the top's sign-off misses of
+run R22 (the E6 clock gates and the top's supply grid). Every finding was fixed,
+except R-6, which the design already handled, and R-9, whose fix is open.
 The results of the covering runs are kept in the run records and in the note
 Protocol models.
 
@@ -165,3 +167,38 @@ Protocol models.
        and result pins sit over their channels. The tag path to the far channel
        grows by about 60 um.
      - the bank's global routing and routed timing of the E3 to E4 paths (run R14)
+   * - R-8
+     - Splitting the E6 clock gate into 16 gates of 45 registers does not close the
+       miss from ``lkpN_rsp_ready`` to the gate's enable. In run R22 nine retry-entry
+       gates of 40 registers, whose enable also carries ``rsp_ready`` through the
+       top's bounce, missed setup by up to 47 ps, since each gate's clock ran 128 ps
+       ahead of its registers. The split moves the E6 gate about 97 ps later
+       against a 95 ps miss, before the enable's new fan-out to 16 gates.
+     - high
+     - ``rsp_ready`` reaches no clock-gate enable. The E6 gates open on every hit
+       and the flops hold through their data input while the register is not free.
+       A retry entry is written on every result of its port and made valid by a
+       push.
+     - bench (every run), ``make reset_sim``, sign-off slack on run R24
+   * - R-9
+     - Much of the top grid's drop gain comes from lining up M6 and M8 pairs with
+       the point where the drop check draws each bank's current. With the same
+       straps half a pitch off the centre lines the own estimate reads 36.5 mV on
+       VDD and 36.3 mV on VSS, against 20.1 and 17.4 mV aligned and 57.4 mV for run
+       R22's grid. A bank draws its current over its whole area, mostly in the data
+       row, so it sees the higher figure, and both are above the top's share of
+       11.2 mV.
+     - medium
+     - The wider M7 and the denser M8, which hold without the alignment, are kept,
+       and both figures are recorded. A grid sized against a distributed draw
+       (each bank's power at its macros and its logic area) is open.
+     - ``scripts/ir_estimate.tcl``, sign-off ir on run R24
+   * - R-10
+     - The 0.544 um M7 pairs block about 21 M7 tracks for every 5.4 um instead of
+       13, which takes the cut along the notch's bottom edge from 46% to about
+       54% of the router's tracks. Run R22 already had 4 overflowing gcells on M7
+       there.
+     - low
+     - None before a run. The cut is read again after global routing.
+     - ``make cut_table`` on run R24
+
