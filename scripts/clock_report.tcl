@@ -157,6 +157,57 @@ foreach failure $failures {
 }
 close $handle
 
+# ROUTED AGAINST ESTIMATED
+# Each register's rt_clk arrival at SS in func, from the extracted wires
+# and then from the placement estimate that the tree builder balanced on,
+# and the same for the clock pins of hardened blocks. On R22's top the
+# registers came a mean 60 ps later on routes, while the bank pins stayed
+# within 25 ps.
+if {$parasitics ne "estimated from placement" && ![info exists ::env(CLOCK_APPEND)]} {
+  read_mode func
+  set sinks [get_pins -of_objects [all_registers -clock rt_clk -edge_triggered] -filter "is_clock"]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm rt_clk] ne "NULL"} {
+      lappend blocks [get_pins [string map {\\ {}} [$inst getName]]/rt_clk]
+    }
+  }
+  if {![llength $sinks]} {
+    error "no rt_clk register for the routed against estimated comparison"
+  }
+  set routed {}
+  foreach pin [concat $sinks $blocks] {
+    lappend routed [get_property $pin arrival_max_rise]
+  }
+  estimate_parasitics -placement
+  set differences {}
+  set block_lines {}
+  set index 0
+  foreach pin [concat $sinks $blocks] {
+    set estimate [get_property $pin arrival_max_rise]
+    set difference [expr {[lindex $routed $index] - $estimate}]
+    if {$index < [llength $sinks]} {
+      lappend differences $difference
+    } else {
+      lappend block_lines [format "%-24s estimated %8.1f routed %8.1f" [get_full_name $pin] $estimate [lindex $routed $index]]
+    }
+    incr index
+  }
+  set count [llength $differences]
+  set mean [expr {[tcl::mathop::+ {*}$differences] / $count}]
+  set variance 0.0
+  foreach difference $differences {
+    set variance [expr {$variance + ($difference - $mean) ** 2}]
+  }
+  set handle [open $out/clock_report_$source.txt a]
+  puts $handle [format "rt_clk at SS in func, routed minus estimated over %d registers: mean %.1f, deviation %.1f, from %.1f to %.1f" \
+    $count $mean [expr {sqrt($variance / $count)}] [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+  foreach line $block_lines {
+    puts $handle $line
+  }
+  close $handle
+}
+
 if {[llength $failures]} {
   error "[llength $failures] clocks without a tree, see $out/clock_report_$source.txt"
 }
