@@ -264,8 +264,12 @@ ifeq ($(VIEW_SOURCE),6_final)
 VIEWS += $(foreach view,v spef sdc gds,$(VIEW_DIR)/$(VIEW_LEVEL).$(view))
 endif
 
+# Files named in VIEW_KEEP are taken as they are (make -o), for a copy of a
+# routed database whose stage checksums stay with the original.
+VIEW_KEEP ?=
+
 bank_views:
-	$(MAKE) LEVEL=$(VIEW_LEVEL) BUILD_DIR=$(VIEW_DIR) $(VIEWS)
+	$(MAKE) LEVEL=$(VIEW_LEVEL) BUILD_DIR=$(VIEW_DIR) $(foreach file,$(VIEW_KEEP),-o $(VIEW_DIR)/$(file)) $(VIEWS)
 
 $(B)/$(LEVEL).v: $(B)/6_final.odb
 	cp $(B)/6_final.v $@
@@ -524,6 +528,84 @@ gate_bist_bad:
 	@grep -q "^gate_bist FAIL: .*BENCH FAIL" $(GATE_DIR)/bad.log && grep -q "bist_fail 1" $(GATE_DIR)/bad/bench_seed1.log || \
 	  { cat $(GATE_DIR)/bad.log; echo "the gate BIST on $(GATE_BAD) failed without a BIST fail"; exit 1; }
 	@echo "the gate BIST fails $(GATE_BAD), as it must: $$(grep '^ERROR' $(GATE_DIR)/bad/bench_seed1.log | head -1)"
+
+# HAND-OFF
+# The views for chip integration, from the final databases of both levels.
+# The final files are copied into HANDOFF_WORK first and every view is made
+# from the copies, so nothing in HANDOFF_TOP or HANDOFF_BANK is rebuilt or
+# written, even when they are the flow's own folders. Each view is then read
+# back by a tool other than the one that wrote it, the same check must fail
+# on each bad case, and the manifest is written last.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_TOP ?= build/itc_top
+HANDOFF_BANK ?= build/itc_bank
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_RUN ?=
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+HANDOFF_CHECK = $(PYTHON_EXE) scripts/handoff_check.py --dir $(HANDOFF_DIR) \
+  --bank-gds $(HANDOFF_WORK)/itc_bank/6_final.gds --jobs $(NUM_THREADS)
+.PHONY: handoff handoff_sdc handoff_bad
+
+handoff:
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/itc_top $(HANDOFF_WORK)/itc_bank
+	@date +%s > $(HANDOFF_WORK)/start
+	@for file in $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.spef $(HANDOFF_TOP)/6_final.v $(HANDOFF_TOP)/6_final.gds \
+	    $(HANDOFF_BANK)/6_final.odb $(HANDOFF_BANK)/6_final.spef $(HANDOFF_BANK)/6_final.v $(HANDOFF_BANK)/6_final.gds; do \
+	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
+	done
+	cp -p $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.spef $(HANDOFF_WORK)/itc_top/
+	cp -p $(HANDOFF_BANK)/6_final.odb $(HANDOFF_BANK)/6_final.spef $(HANDOFF_BANK)/6_final.v $(HANDOFF_BANK)/6_final.gds $(HANDOFF_WORK)/itc_bank/
+	$(MAKE) --no-print-directory bank_views VIEW_DIR=$(HANDOFF_WORK)/itc_bank VIEW_SOURCE=6_final VIEW_KEEP="6_final.odb 6_final.gds"
+	$(MAKE) --no-print-directory LEVEL=itc_bank BUILD_DIR=$(HANDOFF_WORK)/itc_bank handoff_sdc
+	$(MAKE) --no-print-directory LEVEL=itc_top BUILD_DIR=$(HANDOFF_WORK)/itc_top BLOCK_DIR=$(HANDOFF_WORK) handoff_sdc
+	cp -p $(HANDOFF_TOP)/6_final.gds $(HANDOFF_DIR)/itc_top.gds
+	cp -p $(HANDOFF_TOP)/6_final.v $(HANDOFF_DIR)/itc_top.v
+	cp -p $(HANDOFF_TOP)/6_final.spef $(HANDOFF_DIR)/itc_top.spef
+	cp -p $(HANDOFF_WORK)/itc_bank/6_final.v $(HANDOFF_DIR)/itc_bank.v
+	cp -p $(HANDOFF_WORK)/itc_bank/6_final.spef $(HANDOFF_DIR)/itc_bank.spef
+	cp -p $(HANDOFF_WORK)/itc_bank/itc_bank.lef $(foreach corner,slow typ fast,$(HANDOFF_WORK)/itc_bank/itc_bank_$(corner).lib) $(HANDOFF_DIR)/
+	@rm -f $(HANDOFF_DIR)/CHECK.txt
+	$(HANDOFF_CHECK) --out $(HANDOFF_WORK)/check --report $(HANDOFF_WORK)/check/CHECK.txt \
+	  || { rm -f $(HANDOFF_DIR)/MANIFEST.txt; exit 1; }
+	@cp $(HANDOFF_WORK)/check/CHECK.txt $(HANDOFF_DIR)/CHECK.txt
+	@$(MAKE) --no-print-directory handoff_bad || { rm -f $(HANDOFF_DIR)/MANIFEST.txt; exit 1; }
+	$(PYTHON_EXE) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --top $(HANDOFF_TOP) --bank $(HANDOFF_BANK) --run "$(HANDOFF_RUN)"
+	@echo "make handoff: $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
+
+# One session a mode: the top's shift constraints can't follow func in one
+# session. Each mode is read as the final stage reads it, on the final
+# database with its SPEF at both corners, so that the port budgets take the
+# same reference registers.
+HANDOFF_SDCS := $(foreach mode,func shift bist,$(HANDOFF_DIR)/$(LEVEL)_$(mode).sdc)
+
+handoff_sdc: $(HANDOFF_SDCS)
+
+$(SUMS)/handoff_sdc_%: FORCE
+	$(call checksum,$(B)/6_final.odb $(B)/6_final.spef $(SDC_DIR)/$(LEVEL)_$*.sdc scripts/handoff_sdc.tcl $(COMMON) $(BLOCK_VIEWS),LEVEL MACROS BLOCKS,openroad -version;)
+
+$(HANDOFF_DIR)/$(LEVEL)_%.sdc: $(SUMS)/handoff_sdc_%
+	$(call run,handoff_sdc_$*,MODE=$* SDC_OUT=$@.new $(OPENROAD) scripts/handoff_sdc.tcl)
+	@mv $@.new $@
+
+# Each bad case replaces one view. The check must fail on it, with the
+# message that the case is made for.
+define handoff_case
+	@if $(HANDOFF_CHECK) --out $(HANDOFF_BAD)/$(1) --only $(1) --replace $(1)=$(2) > $(HANDOFF_BAD)/$(1).log 2>&1; then \
+	  cat $(HANDOFF_BAD)/$(1).log; echo "the hand-off check passed $(2)"; exit 1; \
+	fi
+	@grep -q "^FAIL $(1): .*$(3)" $(HANDOFF_BAD)/$(1).log || \
+	  { cat $(HANDOFF_BAD)/$(1).log; echo "the hand-off check failed $(2) without \"$(3)\""; exit 1; }
+	@echo "the hand-off check fails $(2), as it must: $$(grep -m1 '^FAIL' $(HANDOFF_BAD)/$(1).log | cut -c1-200)"
+endef
+
+handoff_bad:
+	@mkdir -p $(HANDOFF_BAD)
+	@$(PYTHON_EXE) tests/cases/handoff_three_banks.py $(HANDOFF_WORK)/itc_bank/6_final.gds $(HANDOFF_BAD)/three_banks.gds
+	$(call handoff_case,itc_top.gds,$(HANDOFF_BAD)/three_banks.gds,3 itc_bank instances)
+	$(call handoff_case,itc_bank.lef,tests/cases/handoff_short.lef,netlist ports without a pin)
+	$(call handoff_case,itc_bank_slow.lib,tests/cases/handoff_truncated.lib,sta: Error)
+	$(call handoff_case,itc_bank.spef,tests/cases/handoff_wrong_net.spef,unannotated drivers)
+	$(call handoff_case,itc_bank_func.sdc,tests/cases/handoff_missing_port.sdc,not found)
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the bank's views from its routed database,
