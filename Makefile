@@ -542,25 +542,26 @@ HANDOFF_BANK ?= build/itc_bank
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_RUN ?=
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
+HANDOFF_TOP_FILES := $(foreach file,6_final.odb 6_final.spef 6_final.v 6_final.gds 6_final_timing.txt 6_final_timing_shift.txt,$(HANDOFF_TOP)/$(file))
+HANDOFF_BANK_FILES := $(foreach file,6_final.odb 6_final.spef 6_final.v 6_final.gds 6_final_timing.txt,$(HANDOFF_BANK)/$(file))
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/handoff_check.py --dir $(HANDOFF_DIR) \
-  --bank-gds $(HANDOFF_WORK)/itc_bank/6_final.gds --jobs $(NUM_THREADS)
+  --bank-gds $(HANDOFF_WORK)/itc_bank/6_final.gds --final-dir $(HANDOFF_WORK) --jobs $(NUM_THREADS)
 .PHONY: handoff handoff_sdc handoff_bad
 
 handoff:
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/itc_top $(HANDOFF_WORK)/itc_bank
 	@date +%s > $(HANDOFF_WORK)/start
-	@for file in $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.spef $(HANDOFF_TOP)/6_final.v $(HANDOFF_TOP)/6_final.gds \
-	    $(HANDOFF_BANK)/6_final.odb $(HANDOFF_BANK)/6_final.spef $(HANDOFF_BANK)/6_final.v $(HANDOFF_BANK)/6_final.gds; do \
+	@for file in $(HANDOFF_TOP_FILES) $(HANDOFF_BANK_FILES); do \
 	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
 	done
-	cp -p $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.spef $(HANDOFF_WORK)/itc_top/
-	cp -p $(HANDOFF_BANK)/6_final.odb $(HANDOFF_BANK)/6_final.spef $(HANDOFF_BANK)/6_final.v $(HANDOFF_BANK)/6_final.gds $(HANDOFF_WORK)/itc_bank/
+	cp -p $(HANDOFF_TOP_FILES) $(HANDOFF_WORK)/itc_top/
+	cp -p $(HANDOFF_BANK_FILES) $(HANDOFF_WORK)/itc_bank/
 	$(MAKE) --no-print-directory bank_views VIEW_DIR=$(HANDOFF_WORK)/itc_bank VIEW_SOURCE=6_final VIEW_KEEP="6_final.odb 6_final.gds"
 	$(MAKE) --no-print-directory LEVEL=itc_bank BUILD_DIR=$(HANDOFF_WORK)/itc_bank handoff_sdc
 	$(MAKE) --no-print-directory LEVEL=itc_top BUILD_DIR=$(HANDOFF_WORK)/itc_top BLOCK_DIR=$(HANDOFF_WORK) handoff_sdc
-	cp -p $(HANDOFF_TOP)/6_final.gds $(HANDOFF_DIR)/itc_top.gds
-	cp -p $(HANDOFF_TOP)/6_final.v $(HANDOFF_DIR)/itc_top.v
-	cp -p $(HANDOFF_TOP)/6_final.spef $(HANDOFF_DIR)/itc_top.spef
+	cp -p $(HANDOFF_WORK)/itc_top/6_final.gds $(HANDOFF_DIR)/itc_top.gds
+	cp -p $(HANDOFF_WORK)/itc_top/6_final.v $(HANDOFF_DIR)/itc_top.v
+	cp -p $(HANDOFF_WORK)/itc_top/6_final.spef $(HANDOFF_DIR)/itc_top.spef
 	cp -p $(HANDOFF_WORK)/itc_bank/6_final.v $(HANDOFF_DIR)/itc_bank.v
 	cp -p $(HANDOFF_WORK)/itc_bank/6_final.spef $(HANDOFF_DIR)/itc_bank.spef
 	cp -p $(HANDOFF_WORK)/itc_bank/itc_bank.lef $(foreach corner,slow typ fast,$(HANDOFF_WORK)/itc_bank/itc_bank_$(corner).lib) $(HANDOFF_DIR)/
@@ -606,6 +607,7 @@ handoff_bad:
 	$(call handoff_case,itc_bank_slow.lib,tests/cases/handoff_truncated.lib,sta: Error)
 	$(call handoff_case,itc_bank.spef,tests/cases/handoff_wrong_net.spef,unannotated drivers)
 	$(call handoff_case,itc_bank_func.sdc,tests/cases/handoff_missing_port.sdc,not found)
+	$(call handoff_case,itc_bank_bist.sdc,tests/cases/handoff_fast_clock.sdc,the final stage has)
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the bank's views from its routed database,

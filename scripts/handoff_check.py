@@ -25,6 +25,13 @@ STA_TIMEOUT = 1800
 # net for the constraints. Any driver with a load fails.
 UNANNOTATED = {f"{BANK}.spef": 1, f"{TOP}.spef": 26}
 
+# Where the final stage reports each mode's slacks. The bank's final stage
+# reports func and bist only. Its figures are printed to 0.1 ps.
+FINAL_REPORTS = {(BANK, "func"): "6_final_timing.txt", (BANK, "bist"): "6_final_timing.txt",
+                 (TOP, "func"): "6_final_timing.txt", (TOP, "bist"): "6_final_timing.txt",
+                 (TOP, "shift"): "6_final_timing_shift.txt"}
+SLACK_TOLERANCE = 0.1
+
 LEVEL_MACROS = {BANK: list(BANK_SRAMS), TOP: list(TOP_SRAMS)}
 
 VIEWS = [f"{TOP}.gds", f"{BANK}.lef"] + [f"{BANK}_{corner}.lib" for corner in CORNERS] \
@@ -292,11 +299,42 @@ def check_spef(check, name, level):
     return failures, summary
 
 
-def check_sdc(check, name, level):
+# The final stage's own SS figures for a mode, or None where it reports none.
+def final_slacks(check, level, mode):
+    report = FINAL_REPORTS.get((level, mode))
+    if report is None:
+        return None
+    path = os.path.join(check.args.final_dir, level, report)
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} is missing")
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(rf"{mode} slow setup WNS (\S+) TNS (\S+) hold WNS (\S+) TNS (\S+)$", line)
+            if match:
+                return [float(value) for value in match.groups()]
+    raise CheckError(f"{path} has no {mode} slow line")
+
+
+def check_sdc(check, name, level, mode):
     block_libs = check.path(f"{BANK}_slow.lib") if level == TOP else ""
+    reference = final_slacks(check, level, mode)
     failures, figures, _, seconds = run_sta(check, name, {
         "CHECK": "sdc", "CORNER": "slow", "MACROS": " ".join(LEVEL_MACROS[level]), "BLOCK_LIBS": block_libs,
-        "NETLIST": check.path(f"{level}.v"), "DESIGN": level, "VIEW": check.path(name)})
+        "NETLIST": check.path(f"{level}.v"), "SPEF": check.path(f"{level}.spef"), "DESIGN": level,
+        "VIEW": check.path(name)})
+    slacks = figure(figures, "slacks")
+    slacks = [float(value) for value in slacks.split()] if slacks else None
+    if reference is None:
+        compared = f"the final stage reports no {mode} figures for {level}"
+    elif slacks is None:
+        compared = "no slacks"
+        if not failures:
+            failures.append("sta gave no slacks")
+    elif all(abs(ours - theirs) <= SLACK_TOLERANCE for ours, theirs in zip(slacks, reference)):
+        compared = "the same as the final stage"
+    else:
+        compared = f"the final stage has {' '.join(f'{value:.1f}' for value in reference)}"
+        failures.append(f"SS slacks {' '.join(f'{value:.1f}' for value in slacks)}, {compared}")
     commands = 0
     with open(check.path(name)) as handle:
         for line in handle:
@@ -307,8 +345,10 @@ def check_sdc(check, name, level):
         failures.append("report_checks found no path")
     if not failures and paths is None:
         failures.append("sta gave no path figures")
+    shown = "none" if slacks is None else (f"setup WNS {slacks[0]:.1f} TNS {slacks[1]:.1f} "
+                                           f"hold WNS {slacks[2]:.1f} TNS {slacks[3]:.1f}")
     summary = (f"{commands} commands read on {level}.v without a warning, clocks {figure(figures, 'clocks')}, "
-               f"{paths} endpoints timed ({seconds:.0f} s)")
+               f"{paths} endpoints timed; with {level}.spef at SS {shown} ps, {compared} ({seconds:.0f} s)")
     return failures, summary
 
 
@@ -323,7 +363,7 @@ def run(check, name, ports, wrapper):
         if name.endswith(".spef"):
             return check_spef(check, name, name[:-5])
         level, mode = name[:-4].rsplit("_", 1)
-        return check_sdc(check, name, level)
+        return check_sdc(check, name, level, mode)
     except CheckError as error:
         return [str(error)], ""
     except Exception as error:
@@ -334,6 +374,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--bank-gds", required=True)
+    parser.add_argument("--final-dir", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report")
     parser.add_argument("--only", action="append", default=[])

@@ -106,6 +106,7 @@ switch $check {
     }
   }
   sdc {
+    read_spef $::env(SPEF)
     puts "HANDOFF read $view"
     read_sdc $view
     set clocks {}
@@ -114,6 +115,25 @@ switch $check {
     }
     puts "HANDOFF clocks [lsort $clocks]"
     report_paths
+
+    # As the final stage counts them: the worst slack of any group and the
+    # sum over failing endpoints.
+    set slacks {}
+    foreach delay {max min} {
+      set worst ""
+      foreach end [find_timing_paths -path_delay $delay -group_path_count 1] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      set total 0.0
+      foreach end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        set total [expr {$total + [get_property $end slack]}]
+      }
+      lappend slacks [format %.1f $worst] [format %.1f $total]
+    }
+    puts "HANDOFF slacks $slacks"
   }
   default {
     error "unknown check $check"
