@@ -112,8 +112,12 @@ non-zero exit, and on a log that stops before its last line.
        partially annotated driver, and every unannotated driver on a net without a
        load, at most 1 in the bank and 26 in the top
    * - SDC
-     - ``read_sdc`` on the level's netlist without a warning (an object not found is
-       one), and ``report_checks`` finds a path
+     - ``read_sdc`` on the level's netlist and SPEF at SS without a warning (an object
+       not found is one), ``report_checks`` finds a path, and the worst and total
+       setup and hold slack at SS are those of the final stage's report within 0.1 ps
+
+The final stage reports func and bist for both levels and shift for the top, so the
+bank's shift SDC is read and timed but has no figures to match.
 
 The 26 unannotated drivers of the top are 6 AHB inputs that the register port
 ignores, 4 bank outputs on each bank that the top leaves open, and the 4 buffers that
@@ -140,13 +144,17 @@ check fails on it with the message that the case is made for.
      - a net not found, and unannotated drivers with loads
    * - ``handoff_missing_port.sdc``
      - port ``cmd_retry`` not found
+   * - ``handoff_fast_clock.sdc``
+     - reads clean in place of the bank's bist SDC, but its slacks are not the final
+       stage's
 
 Figures
 =======
 
-``make handoff`` was run on the final databases of R22 (top) and R21 (bank), both
-rebuilt identically in R23, with ``NUM_THREADS=2``. The rewritten abstract and the
-three Liberty files are byte for byte those of the R23 bank build.
+``make handoff`` was run from an empty ``build/handoff`` on the final databases of R22
+(top) and R21 (bank), both rebuilt identically in R23, with ``NUM_THREADS=2``. The
+rewritten abstract and the three Liberty files are byte for byte those of the R23 bank
+build. Every slack below rests on the typical-only SRAM views and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +170,7 @@ three Liberty files are byte for byte those of the R23 bank build.
      - 183.060 x 122.040 um, 1,341 pins (1,339 port bits, VDD, VSS)
    * - ``itc_bank_*.lib``
      - 1,336 endpoints timed in each, worst setup with zero budgets 317.4 ps (SS),
-       415.2 ps (TT), 474.7 ps (FF), estimates on the typical-only SRAM views
+       415.2 ps (TT), 474.7 ps (FF)
    * - ``itc_bank.spef``
      - 29,357 nets onto 29,358 of the netlist, 1 unannotated driver
    * - ``itc_top.spef``
@@ -173,6 +181,52 @@ three Liberty files are byte for byte those of the R23 bank build.
      - 6,931, 6,913 and 6,931 commands, read clean, clocks ``hclk`` and ``rt_clk``
        (``rt_clk`` alone in shift)
 
+The slacks at SS from the hand-off SDC and SPEF in sta (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Level and mode
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - ``itc_bank`` func
+     - -108.4
+     - -137.5
+     - 23.6
+     - 0.0
+   * - ``itc_bank`` bist
+     - -108.4
+     - -244.2
+     - 23.6
+     - 0.0
+   * - ``itc_bank`` shift
+     - 5,728.9
+     - 0.0
+     - 24.9
+     - 0.0
+   * - ``itc_top`` func
+     - -95.5
+     - -1,558.1
+     - -110.8
+     - -14,328.8
+   * - ``itc_top`` bist
+     - -95.5
+     - -1,558.1
+     - -110.8
+     - -14,328.8
+   * - ``itc_top`` shift
+     - 425.8
+     - 0.0
+     - -110.8
+     - -4,843.3
+
+All but the bank's shift row are equal to the final stage's own report. The hand-off
+does not change the timing, and the misses in this table are those of the final
+databases.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
@@ -181,33 +235,37 @@ three Liberty files are byte for byte those of the R23 bank build.
      - Wall time
      - Peak memory
    * - ``make handoff`` from an empty ``build/handoff``
-     - 764 s
+     - 860 s
      - 3.8 GB
    * - bank views (LEF, SS, FF, TT)
-     - 7, 21, 23, 25 s
+     - 6, 24, 21, 24 s
      -
    * - bank SDC (func, shift, bist)
-     - 46, 42, 51 s
+     - 42, 46, 43 s
      -
    * - top SDC (func, shift, bist)
-     - 155, 116, 148 s
+     - 143, 136, 134 s
      - 3.8 GB
    * - read-back, two sessions at a time
-     - 93 s
-     -
+     - 174 s
+     - 1.9 GB
    * - bad cases
-     - about 35 s
-     -
+     - 68 s
+     - 0.5 GB
+   * - ``make handoff`` again with nothing to rebuild
+     - 236 s
+     - 1.9 GB
 
-The peak is the top's SDC session. The KLayout read of the top GDS takes 1.8 GB and
-about 35 s. The hand-off folder holds 637 MB, and the copies in ``HANDOFF_WORK`` take
-1.4 GB.
+The peak is the top's SDC session, and the read-back peak is the KLayout read of the
+top GDS. The hand-off folder holds 637 MB, and the copies in ``HANDOFF_WORK`` take
+1.7 GB.
 
 Not covered
 ===========
 
 * The Liberty read-back checks the cell's pins and that its arcs form paths. It does
   not compare the arcs with the bank's own timing.
-* The SPEF is read at SS only, and the SDC files are read without parasitics, so no
-  slack from those sessions is reported.
+* The SPEF and SDC files are read at SS only. The FF figures of the final stage come
+  from a session with both corners loaded, which moves FF hold by a few picoseconds,
+  so they are not compared.
 * The GDS is not checked for DRC or LVS here.
