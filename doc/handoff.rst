@@ -235,19 +235,19 @@ databases.
      - Wall time
      - Peak memory
    * - ``make handoff`` from an empty ``build/handoff``
-     - 860 s
+     - 864 s
      - 3.8 GB
    * - bank views (LEF, SS, FF, TT)
-     - 6, 24, 21, 24 s
+     - 7, 26, 24, 28 s
      -
    * - bank SDC (func, shift, bist)
-     - 42, 46, 43 s
+     - 46, 43, 43 s
      -
    * - top SDC (func, shift, bist)
-     - 143, 136, 134 s
+     - 146, 124, 137 s
      - 3.8 GB
    * - read-back, two sessions at a time
-     - 174 s
+     - 170 s
      - 1.9 GB
    * - bad cases
      - 68 s
