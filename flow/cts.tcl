@@ -149,6 +149,10 @@ foreach entry $srams {
     -buffer_name clkbuf_sram_$index
   incr index
 }
+# A tree buffer whose sinks lie in channels on both sides of a data macro
+# can stand over the macro, out of the legalizer's reach (DPL-0036 on
+# clkbuf_3_5__f_u_data.result_clk in run B1).
+move_off_macros
 join_channel_groups
 detailed_placement
 
@@ -237,6 +241,7 @@ if {$level ne "itc_top"} {
   repair_hold 15
   repair_timing -setup -setup_margin 10
 }
+move_off_macros
 join_channel_groups
 detailed_placement
 optimize_mirroring

@@ -151,6 +151,12 @@ if {[llength $north] + [llength $west] != [llength [$block getBTerms]]} {
 # of the channel that its macros face, found through its logic cone, and
 # the other pins keep their place in the group order. Pins take the free
 # slot nearest their target, two M5 tracks apart.
+#
+# Fill bits 255 to 0 load the record and transform arrays and the root
+# arrays alike, so they reach two channels. Such a bit goes over the one of
+# its channels that holds the fewest single-channel data pins. A pin between
+# two channels pulled both fill registers of its bit into the band over the
+# middle channel (run R21), far from both of their macros.
 set track 0.048
 set offset 0.012
 set slot_pitch [expr {2 * $track}]
@@ -206,7 +212,7 @@ proc data_macros_near {bterm} {
 }
 
 set even_step [expr {($die_width - 2 * $margin) / [llength $north]}]
-set data_pins {}
+set channel_pins {}
 set other_pins {}
 set index 0
 foreach name $north {
@@ -216,15 +222,39 @@ foreach name $north {
     if {![llength $macros]} {
       error "$name reaches no data macro"
     }
-    set sum 0.0
-    foreach inst $macros {
-      set sum [expr {$sum + [facing_channel_x $inst]}]
-    }
-    lappend data_pins [list [expr {$sum / [llength $macros]}] $name]
+    # The two macros of a pair face their channel from x values a site
+    # apart, so a channel is known by its whole micron.
+    set channels [lsort -unique -real [lmap inst $macros {format %.0f [facing_channel_x $inst]}]]
+    lappend channel_pins [list $channels $name]
   } else {
     lappend other_pins [list $target $name]
   }
   incr index
+}
+
+set single [dict create]
+foreach entry $channel_pins {
+  set channels [lindex $entry 0]
+  if {[llength $channels] == 1} {
+    dict incr single $channels
+  }
+}
+set data_pins {}
+set shared 0
+foreach entry $channel_pins {
+  lassign $entry channels name
+  set best [lindex $channels 0]
+  foreach x $channels {
+    set count [expr {[dict exists $single $x] ? [dict get $single $x] : 0}]
+    set best_count [expr {[dict exists $single $best] ? [dict get $single $best] : 0}]
+    if {$count < $best_count} {
+      set best $x
+    }
+  }
+  if {[llength $channels] > 1} {
+    incr shared
+  }
+  lappend data_pins [list $best $name]
 }
 
 set taken [dict create]
@@ -247,8 +277,8 @@ foreach entry [concat $other_pins [lsort -real -index 0 $data_pins]] {
   set x [nearest_free_slot $target]
   place_pin -pin_name $name -layer M5 -location [list $x [expr {$die_height - 0.096}]] -pin_size {0.024 0.192} -force_to_die_boundary
 }
-utl::info FLW 31 [format "%d fill and result pins placed over their channels, %d other north pins in group order." \
-  [llength $data_pins] [llength $other_pins]]
+utl::info FLW 31 [format "%d fill and result pins placed over their channels (%d of them reach two channels), %d other north pins in group order." \
+  [llength $data_pins] $shared [llength $other_pins]]
 
 set west_low [expr {$row_top + 2 * $macro_halo}]
 set west_high [expr {$die_height - $margin}]

@@ -91,6 +91,10 @@ foreach macro $data_macros {
 }
 set counts [dict create 1 0 2 0 3 0]
 set shared 0
+set channel_of [dict create]
+dict for {macro channel_index} $macro_channel {
+  dict set channel_of $macro $channel_index
+}
 dict for {inst found} $members {
   set found [lsort -unique $found]
   if {[llength $found] != 1} {
@@ -98,10 +102,129 @@ dict for {inst found} $members {
     continue
   }
   [dict get $channel_group $found] addInst $inst
+  dict set channel_of $inst $found
   dict incr counts $found
 }
-utl::info FLW 32 [format "Data channel regions hold %d, %d and %d cells, %d cells reach macros of several channels and stay in the band." \
-  [dict get $counts 1] [dict get $counts 2] [dict get $counts 3] $shared]
+set direct [expr {[dict get $counts 1] + [dict get $counts 2] + [dict get $counts 3]}]
+
+# LOGIC OF ONE CHANNEL
+# Cells one level from the macros left every register of the data path,
+# the second level of the BIST compare and the fill inverters in the band.
+# In run R21 the band over the middle channel stood at 58% utilization after
+# placement and 77% after repair, the channels at 2% to 3%, and each compare
+# tree's partial terms crossed the channel mouth.
+#
+# A cell joins a channel when every signal input comes from that channel,
+# or when every load of its outputs lies in it. A register counts only its
+# data input, and joins by its loads only when every other load of its data
+# input net lies in that channel too. A fill bit that loads registers in two
+# channels keeps both beside its pin, because the port leaves them little
+# time.
+proc channel_index_of {inst} {
+  upvar channel_of channel_of
+  expr {[dict exists $channel_of $inst] ? [dict get $channel_of $inst] : ""}
+}
+
+proc signal_net {iterm max_fanout} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [$net isDoNotTouch]} {
+    return ""
+  }
+  if {[llength [$net getITerms]] > $max_fanout} {
+    return ""
+  }
+  return $net
+}
+
+proc from_channel {inst max_fanout} {
+  upvar channel_of channel_of
+  set sequential [[$inst getMaster] isSequential]
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {$sequential && [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    set net [signal_net $iterm $max_fanout]
+    if {$net eq "" || [llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    lappend found [channel_index_of $driver]
+  }
+  set found [lsort -unique $found]
+  expr {[llength $found] == 1 ? [lindex $found 0] : ""}
+}
+
+proc to_channel {inst max_fanout} {
+  upvar channel_of channel_of
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [signal_net $iterm $max_fanout]
+    if {$net eq "" || [llength [$net getBTerms]]} {
+      return ""
+    }
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        lappend found [channel_index_of [$other getInst]]
+      }
+    }
+  }
+  set found [lsort -unique $found]
+  if {[llength $found] != 1 || [lindex $found 0] eq ""} {
+    return ""
+  }
+  set channel_index [lindex $found 0]
+  if {[[$inst getMaster] isSequential]} {
+    set net [signal_net [$inst findITerm D] $max_fanout]
+    if {$net eq ""} {
+      return ""
+    }
+    foreach other [$net getITerms] {
+      set load [$other getInst]
+      if {[$other isInputSignal] && $load ne $inst && [channel_index_of $load] ne $channel_index} {
+        return ""
+      }
+    }
+  }
+  return $channel_index
+}
+
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $channel_of $inst] || [dict exists $members $inst] || [$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set channel_index [from_channel $inst $max_fanout]
+    if {$channel_index eq ""} {
+      set channel_index [to_channel $inst $max_fanout]
+    }
+    if {$channel_index ne ""} {
+      [dict get $channel_group $channel_index] addInst $inst
+      dict set channel_of $inst $channel_index
+      dict incr counts $channel_index
+      set changed 1
+    }
+  }
+}
+utl::info FLW 32 [format "Data channel regions hold %d, %d and %d cells (%d of them wired to a macro), %d cells reach macros of several channels and stay in the band." \
+  [dict get $counts 1] [dict get $counts 2] [dict get $counts 3] $direct $shared]
 
 # CHANNEL BUFFERS
 # A net with sinks in several channels would be joined below the row top
