@@ -4,9 +4,10 @@ Bank band over the middle data channel (B1, B2)
 Run R21 left the bank with 78 gcells of global-routing overflow after 40
 iterations and 328 after repair, and its cut table put the band over the
 middle channel (``channel_1``) at 87% of the router's tracks and that
-channel's mouth (``mouth_1``) at 92%. Every edge in the congestion report
-lay between x 40 and 120 um, and 180 of its 228 units of overflow were in
-the band over the middle channel, the rest just inside the channel's top:
+channel's mouth (``mouth_1``) at 92%. Every edge in its congestion report
+lay between x 40 and 120 um. Of the report's 228 units of overflow, 176 were
+in the band between x 80 and 120 um and 48 just inside the middle channel's
+top:
 
 ::
 
