@@ -31,7 +31,7 @@ CORE_UTILIZATION := 53
 SIGNAL_LAYERS := M2-M5
 CLOCK_LAYERS := M4-M5
 TIMING_REPAIR := 1
-LEVEL_DRT_END_ITER := 4
+LEVEL_DRT_END_ITER :=
 else ifeq ($(LEVEL),itc_top)
 MACROS := fakeregfile_64x64
 OTHER_MACROS := $(BANK_MACROS)
@@ -47,12 +47,12 @@ else
 $(error LEVEL must be itc_bank or itc_top)
 endif
 # DETAILED ROUTING LIMIT
-# Neither level's detailed routing converges on the overflow that global
-# routing leaves (the run records), so each stops after a set number of
-# iterations and what is left stands in the router's report: 4 for the bank
-# (run R16, about 25 minutes) and only the first pass for the top (run R18,
-# whose second pass would not end within a session). DRT_END_ITER on the
-# command line overrides the level's limit.
+# The bank's router runs to its own end, since its global routing leaves no
+# overflow (run B1). The top's detailed routing does not converge on the
+# overflow that its global routing leaves, so it stops after the first pass
+# and what is left stands in the router's report (run R18, whose second pass
+# would not end within a session). DRT_END_ITER on the command line
+# overrides the level's limit.
 ifeq ($(DRT_END_ITER),)
 override DRT_END_ITER := $(LEVEL_DRT_END_ITER)
 endif
