@@ -759,7 +759,7 @@ SIGNOFF_PARALLEL ?= 4
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status
 SIGNOFF_CHECKS := signoff_itc_bank signoff_itc_top check_bank_final check_top \
   clock_report_itc_bank clock_report_itc_top scan_sim_itc_bank scan_sim_itc_top \
-  reset_sim bench_targets_final gate_bist flat_timing ir_split
+  reset_sim bench_targets_final gate_bist flat_timing budget_check hit_path ir_split
 SIGNOFF_RECORD ?= --record
 STATUS_TARGETS := $(foreach check,$(SIGNOFF_CHECKS),status_$(check))
 .PHONY: signoff signoff_all signoff_builds signoff_bank_build signoff_top_build $(SIGNOFF_CHECKS) $(STATUS_TARGETS)
@@ -791,7 +791,7 @@ $(STATUS_TARGETS): status_%:
 # reports after those runs.
 status_signoff_itc_bank status_check_bank_final status_clock_report_itc_bank: signoff_bank_build
 status_scan_sim_itc_bank: status_clock_report_itc_bank
-status_signoff_itc_top status_check_top status_clock_report_itc_top status_gate_bist status_flat_timing: signoff_top_build
+status_signoff_itc_top status_check_top status_clock_report_itc_top status_gate_bist status_flat_timing status_budget_check status_hit_path: signoff_top_build
 status_scan_sim_itc_top: status_clock_report_itc_top
 status_bench_targets_final: status_signoff_itc_top
 status_ir_split: status_signoff_itc_top status_signoff_itc_bank
