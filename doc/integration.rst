@@ -198,24 +198,29 @@ Grid
      - 0.12
      - 5.4 a pair
    * - M6
-     - straps, wide over the banks' data rows
+     - straps, wide over the banks' data rows, one pair on each bank row's centre line
      - 0.544 over the data rows, 0.288 elsewhere
      - 10.8 a pair
    * - M7
      - straps
-     - 0.288
+     - 0.544
      - 5.4 a pair
-   * - M8, M9
-     - mesh to the die edge, M8 horizontal and M9 vertical
+   * - M8
+     - mesh to the die edge, horizontal, one pair on each bank row's centre line
+     - 1.6
+     - a VDD and VSS pair every 12.333 um, 3.6 um apart
+   * - M9
+     - mesh to the die edge, vertical, under the bump columns
      - 1.6
      - two straps of one rail 12.5 um apart, every 50 um
 
 The first M9 strap of each pair runs under a bump column of its rail, at x = 25 + 50k
-um for VDD and x = 50k um for VSS, and the second a quarter pitch further east. M8
-repeats the pattern in y. The banks' supply pins are their M5 straps, which the top's
-M6 straps cross and reach through vias, and the predictor macros take vias from the
-top's M5 straps onto their M4 pins. The grid is built by ``flow/itc_top/pdn.tcl``,
-and its reasons are in the specification, Power grid.
+um for VDD and x = 50k um for VSS, and the second a quarter pitch further east. The
+banks' supply pins are their M5 straps, which the top's M6 straps cross and reach
+through vias, and the predictor macros take vias from the top's M5 straps onto their
+M4 pins. The grid is built by ``flow/itc_top/pdn.tcl``, and its reasons are in the
+specification, Power grid. The M6, M7 and M8 rows of this table are those of run R24;
+run R22 had 0.288 um M7 straps and M8 pairs under the bump rows.
 
 The static drop limit is 2% a rail, shared as 1.6% at the top and 0.4% in the bank.
 Neither share is met today (see Known limits).

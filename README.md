@@ -111,8 +111,12 @@ come since, both to simulation-only assertions, which synthesis does not read:
 | `make ci-flow` | the bank through global placement and scan stitching, with the floorplan and scan check |
 | `make reset_sim` | the four-state reset simulation of the top |
 | `make bench_targets` | hit latency and BIST cycles from a sign-off bench run |
-| `make cts`, `make route`, `make eco`, `make final`, `make gds` | clock tree, global and detailed routing, the SLVT swap on failing setup paths, fill and extraction, GDS of a level |
-| `make gate_bist` | the bench's BIST test on the final netlists of both levels, and its bad case |
+| `make cts`, `make route`, `make eco`, `make final`, `make gds` | clock tree, global and detailed routing, the ECO (SLVT swap on failing setup paths, then hold buffers routed incrementally), fill and extraction, GDS of a level |
+| `make gate_bist` | the bench's BIST test on the final netlists of both levels, and its bad cases: a tied write enable, and a stuck cell in one macro of each kind, each reported alone |
+| `make flat_timing`, `make budget_check`, `make hit_path` | flat timing of both levels with extracted parasitics, each bank pin's budget in all four places, and the slack of each stage of the hit path |
+| `make cut_table` | the wires across each cut line of a level against the tracks that global routing sees there |
+| `make mutant_proofs` | the proofs that the two surviving control mutants of the top change no output |
+| `make handoff` | the hand-off views of both levels from their final databases, read back, with a manifest (see the hand-off note) |
 | `make scan_sim`, `make clock_report` | the scan shift simulation and the skew and insertion delay of a level |
 | `make bump_sources` | the top's supply feed points under each bump pad for sign-off's IR check, and its bad case |
 | `RAILS_DB=… openroad -exit -no_init scripts/check_rails.tcl` | the rail feed check of the grid stage on any database (fails on R21's top grid) |
@@ -186,4 +190,8 @@ The routing misses stand in `signoff/pending` with their figures.
   of every collision
 - The design review (`doc/design_review.rst`): the findings and what covers each
 - Protocol models (`doc/models.rst`): the two models and their results
+- Integration notes (`doc/integration.rst`): outline, pins, bumps, clocks, resets,
+  budgets, scan and BIST for the chip team
+- Hand-off note (`doc/handoff.rst`): the views that `make handoff` builds and how each
+  is read back
 - Run records (`runs/runs.rst`)
