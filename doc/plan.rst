@@ -1108,6 +1108,50 @@ so the top's straps are widened over the data rows. These macro figures are esti
 from the typical views, and the sum is redone with the logic power of the workload run
 in ``signoff run`` ir at both levels.
 
+Grid budget
+-----------
+
+Each bank draws about 64 mW in the workload run (sign-off's power of run R22), about
+91 mA at the check's 0.7 V. The top's 1.6% is 11.2 mV, so the path from the bumps to
+a bank may have about 0.12 ohm. R22's grid had about 0.63 ohm (57.4 mV in the own
+estimate, 58.5 mV in sign-off). Sign-off draws a bank's current at the bank's centre,
+so the estimate (``scripts/ir_estimate.tcl``) does too. Making one layer ideal at a
+time on R22's placed top shows where the drop lies.
+
+.. list-table:: Worst bank VDD drop, own estimate on R22's placed top (mV)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Grid
+     - Drop
+   * - R22's grid
+     - 57.4
+   * - one M6 pair on each bank row's centre line
+     - 36.7
+   * - that grid, M7 ideal
+     - 9.1
+   * - that grid, M5 ideal
+     - 8.8
+   * - that grid, M8 or M9 ideal
+     - 36.3
+   * - M6 and M8 pairs on the centre lines, M8 every 12.333 um
+     - 24.4
+   * - that grid, M7 at 0.544 um (run R24)
+     - 20.1
+   * - the same straps half a pitch off the centre lines
+     - 36.5
+
+The drop is carried by M7 from the M6 crossings up to the nearest M8 strap, and by
+M5 inside the bank. M8 and M9 take almost none of it once a bump pair sits within
+25 um. We therefore widened M7 to 0.544 um and doubled M8, and put one M6 and one M8
+pair on each bank row's centre line. Much of the gain is that alignment with the
+check's point of draw, and a bank that draws its current over its whole area sees
+about 36 mV, the figure of the last row. Both are above the share. Closing it needs
+more M7 or M6 over the banks, which the cut-line table must allow first, since port
+1's bus is to cross ``u_bank2`` and ``u_bank3`` on M6, or a bank grid that spreads
+the current before it reaches M5's pins. The bank's own 0.4% is read at tag way 0
+(0.82% and 0.85% in run R21).
+
 Timing budgets
 ==============
 
