@@ -734,6 +734,34 @@ sweeps follow, with the ready outputs low, and then the credit pulses.
 reset. The L2 partner shares ``rt_rst_n``. The outcome of each reset alone at each
 port is in the interface specification, Resets.
 
+Clock trees
+-----------
+
+The bank's tree reaches its registers 287 to 397 ps after its ``rt_clk`` pin at SS
+and 165 to 241 ps at FF (run R16, extracted). Its Liberty view carries that as the
+pin's clock tree path (255 to 327 ps at SS), and the top's tree builder balances the
+top's registers against the bank pins plus that path. The top's registers therefore
+sit about 730 ps down the tree at SS, where the bank pins sit at about 400 ps.
+
+Both levels' trees are built on the placement estimate of the clock wires, with M5's
+resistance and capacitance. On the top of run R22 the extracted wires put the
+registers a mean 60.0 ps later than that estimate at SS (deviation 22.2 ps, from -23.1
+to 123.1 ps over 11,488 registers), while the bank pins moved by less than 25 ps
+(``make clock_report``). No single wire model fits both: the platform's clock
+resistance gets the registers' mean right but puts the bank pins 41 to 113 ps late.
+The leaf nets, which reach M1 pins through stacked vias and carry about 20% more
+capacitance a micron than the estimate, are where the model falls short.
+
+The targets are a spread of the top's register arrivals within 100 ps at SS and
+60 ps at FF after routing, the bank's flops and the top's within 50 ps of each other
+on every bank boundary, and port registers within 50 ps (the check's clocks item).
+Run R22 missed them: the top's registers spread over 336 ps at SS, the flat session
+puts the top's registers beside the bank pins 250 to 330 ps after the bank's mean
+register clock, and port skew was 79.1 ps. The shortfall comes from the depth of the
+top's tree (3 port buffers, 5 delay buffers and 11 levels to a register) and from the
+estimate's bias above. Until the tree is rebuilt shallower and balanced on routed
+clock wires, the ECO repairs hold against the extracted parasitics.
+
 Floorplan
 =========
 
