@@ -143,30 +143,29 @@ package.
 
 The routing misses stand in `signoff/pending` with their figures.
 
-- Three control mutants of the top's draw survive (`signoff run --only mutants` on
-  e6c68e0). Two change a register only where its value is already forced (the drain
-  counter's reset value, the BIST element counter at start) and one changes
-  `swap_ready` in the two cycles after `rt_rst_n` falls, before the interface
-  specification requires reset values.
-- Two of the bank's 30 mutants and one of its 20 control mutants survive (R19): the
-  BIST engine's `rst_n` stuck at 1 in the bank's result logic and in the pending
-  table's order, and bit 0 of the replay queue's `issue_kind` stuck at 1. The main
-  bench alone catches 83.3% of the bank's draw, under the 85% that a release counts;
-  the fault bench brings it to 93.3%.
+- Two control mutants of the top's draw survive the main bench (18 of 20 caught), and
+  `make mutant_proofs` proves that neither changes an output (the drain counter's
+  reset value, the BIST element counter at start). The third, `swap_ready` in the
+  cycles after `rt_rst_n` falls, is caught since the interface specification requires
+  the ready outputs low from the cycle after the fall.
+- The bank's main bench, which is the top's bench with the bank in place, catches 25
+  of its 30 mutants (83.3%), under the 85% that a release counts; the fault bench
+  brings it to 28. The five survivors cannot be seen at the top's ports with
+  fault-free macros: a one-edge bank reset that the top never gives, the `res_kind`
+  of replay results, which the top does not read, and three in the BIST pattern and
+  fail logic, which need a faulty cell. Only a bench at the bank's own ports would
+  reach the first two (the specification, Verification).
 - The BIST failure path is checked by a separate fault bench (`test=bist_faults`),
   which binds stuck cells into the SRAM models. Sign-off counts it for coverage and
   mutants but not at a release.
-- Neither level's detailed routing converges on the overflow that global routing
-  leaves, so make stops the router after 4 iterations on the bank and after its first
-  pass on the top (`DRT_END_ITER`, set for each level in the Makefile). The bank keeps
-  328 gcells of overflow after repair in the band above its middle channel and 4,463
-  router markers (R16, R19).
-- Timing repair against extracted parasitics stalls on the routed database, so the ECO
-  stage only swaps cells to SLVT; hold buffers and slew repair after detailed routing
-  are not done. On the top the swaps took setup at SS from -268.3 to -177.0 ps (R18,
-  R19).
-- Hold repair against global routes stalls at the top (every buffer rebuilds the
-  router's grid), so the top repairs only slew and capacitance after global routing.
+- The top's detailed routing does not converge on the overflow that its global
+  routing leaves, so make stops the router after its first pass there
+  (`DRT_END_ITER`). The bank's global routing leaves no overflow since run B1 (logic
+  of one data channel joins its region, shared fill pins over one of their channels),
+  and its router runs to its own end.
+- The ECO repairs hold with buffers against the extracted parasitics in `func` and
+  `bist` and routes the changed nets again; `shift` hold is not repaired there. Slew
+  and setup buffering after detailed routing are not done.
 - The top's clock tree is built and its hold repaired on estimated clock wires, but
   on global routes its registers' clock comes 4.5 to 188 ps later (81.7 ps on
   average), built up over the depth of the register tree. That skew makes most of the
