@@ -31,7 +31,7 @@ CORE_UTILIZATION := 53
 SIGNAL_LAYERS := M2-M5
 CLOCK_LAYERS := M4-M5
 TIMING_REPAIR := 1
-LEVEL_DRT_END_ITER :=
+LEVEL_DRT_END_ITER := 4
 else ifeq ($(LEVEL),itc_top)
 MACROS := fakeregfile_64x64
 OTHER_MACROS := $(BANK_MACROS)
@@ -47,12 +47,15 @@ else
 $(error LEVEL must be itc_bank or itc_top)
 endif
 # DETAILED ROUTING LIMIT
-# The bank's router runs to its own end, since its global routing leaves no
-# overflow (run B1). The top's detailed routing does not converge on the
-# overflow that its global routing leaves, so it stops after the first pass
-# and what is left stands in the router's report (run R18, whose second pass
-# would not end within a session). DRT_END_ITER on the command line
-# overrides the level's limit.
+# Neither level's detailed routing comes to an end in a session, so each
+# stops after a set number of iterations and what is left stands in the
+# router's report. The bank's global routing leaves no overflow since run
+# B1, but its router stalls at about 3,600 markers from the seventh
+# iteration on (run B3: 15,915, 7,096, 6,658, 4,191, 3,797, then 3,708 to
+# 3,605 through the tenth), all on M4, V4 and M5, so it stops after 4. The
+# top stops after the first pass (run R18, whose second pass would not end
+# within a session). DRT_END_ITER on the command line overrides the level's
+# limit.
 ifeq ($(DRT_END_ITER),)
 override DRT_END_ITER := $(LEVEL_DRT_END_ITER)
 endif
