@@ -158,11 +158,13 @@ The routing misses stand in `signoff/pending` with their figures.
 - The BIST failure path is checked by a separate fault bench (`test=bist_faults`),
   which binds stuck cells into the SRAM models. Sign-off counts it for coverage and
   mutants but not at a release.
-- The top's detailed routing does not converge on the overflow that its global
-  routing leaves, so make stops the router after its first pass there
-  (`DRT_END_ITER`). The bank's global routing leaves no overflow since run B1 (logic
-  of one data channel joins its region, shared fill pins over one of their channels),
-  and its router runs to its own end.
+- Neither level's detailed routing comes to an end, so make stops the router after 4
+  iterations on the bank and after its first pass on the top (`DRT_END_ITER`). The
+  bank's global routing leaves no overflow since run B1 (logic of one data channel
+  joins its region, shared fill pins over one of their channels), but its router
+  still stalls at about 3,600 markers, all on M4, V4 and M5 (run B3, 3,605 after 10
+  iterations); their place is not yet read. The top's global routing overflows at the
+  notch's inner corner.
 - The ECO repairs hold with buffers against the extracted parasitics in `func` and
   `bist` and routes the changed nets again; `shift` hold is not repaired there. Slew
   and setup buffering after detailed routing are not done.
