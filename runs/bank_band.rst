@@ -177,10 +177,74 @@ to 26,726 um. The first global route still had overflow after 27 of its 40
 extra iterations, where B1's had none after 12, and the run was stopped
 there. The change was not committed.
 
+Detailed routing of B1's flow (B3)
+----------------------------------
+
+B3 is B1's committed flow from scan stitching on (commit 9e89c74), with the
+router left to run to its own end at 4 threads. Global routing again left no
+overflow (setup -39.6 ps at SS, hold -31.0 ps at FF). The router's count
+after each iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - B3
+     - 15,915
+     - 7,096
+     - 6,658
+     - 4,191
+     - 3,797
+     - 3,708
+     - 3,677
+     - 3,609
+     - 3,605
+     - 3,605
+   * - R21
+     - 23,609
+     - 9,461
+     - 9,024
+     - 5,181
+     - 4,463
+     -
+     -
+     -
+     -
+     -
+
+The router stalled at 3,605, so the run was stopped in its tenth iteration,
+about 85 minutes in, and the iteration limit of 4 stands. The markers left
+after the ninth iteration are all on the upper layers:
+
+.. code-block:: text
+
+   Viol/Layer          M2     M3     M4     V4     M5
+   CutSpcTbl            0      0      0    504      0
+   EOL                  0      0      1      0     10
+   Metal Spacing        1      1    471      0    108
+   Rect Only            0      0    424      0      0
+   Short                0      0    229    144    232
+   eolKeepOut           0      0    547      0    933
+
+With no overflow left, these are not congestion. M4 holds the SRAMs' pins
+and V4 the grid's vias onto them, so the SRAM pin edges and the M5 straps
+over the macros are the first places to read, once a run stopped at a set
+iteration writes the router's report with locations. That was not done.
+
 Not run
 -------
 
-Detailed routing, the ECO stage, sign-off and the top on the new bank pins
-were not run. The pin change moves fill bits 255 to 0 along the north edge
-(bits 191 to 0 to x 16.7 to 47.3 um, bits 255 to 192 to x 147.9 to 153.9
-um), so the top's routing of the fill bus will differ from R22's.
+The ECO stage, sign-off and the top on the new bank pins were not run. The
+pin change moves fill bits 255 to 0 along the north edge (bits 191 to 0 to
+x 16.7 to 47.3 um, bits 255 to 192 to x 147.9 to 153.9 um), so the top's
+routing of the fill bus will differ from R22's.
