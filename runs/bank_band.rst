@@ -223,7 +223,7 @@ after each iteration:
      -
 
 The router stalled at 3,605, so the run was stopped in its tenth iteration,
-about 85 minutes in, and the iteration limit of 4 stands. The markers left
+about an hour in, and the iteration limit of 4 stands. The markers left
 after the ninth iteration are all on the upper layers:
 
 .. code-block:: text
