@@ -68,6 +68,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# BANK CLOCK PINS
+# The bank's Liberty view carries its own tree as the clock pin's clock tree
+# path (255 to 327 ps at SS). The tree builder balanced every top register
+# against the pin plus the latest path, and the bank pins, the furthest 580
+# um from the port, sat at 410 ps, so the registers needed 7 to 17 delay
+# buffers each to reach about 770 ps (run C0). The pins come off the net here
+# and get a trunk of their own once the register tree is built.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(BLOCKS)} {
+    [$inst findITerm rt_clk] disconnect
+    lappend banks $inst
+  }
+}
+
 # TREE
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
@@ -221,6 +236,159 @@ if {$mux ne "NULL"} {
   }
   utl::info FLW 13 [format "u_hclk_mux.u_mux/A1 moved to %s (%.1f ps, target %.1f ps), %d delay buffers removed." \
     [$best getName] $best_arrival $target $removed]
+  estimate_parasitics -placement
+}
+
+# BANK TRUNK
+# Each bank pin gets a chain of repeaters of its own from the first port
+# buffer, up or down its column to the port buffer's row and along that row.
+# A bank's mean flop, its pin plus the mean of its view's two clock tree
+# paths under the late derate, is then aimed at the top's mean register
+# arrival less bank_offset, because global routes delayed the registers by
+# 25 ps more than the bank pins (run C0). Early pins get delay buffers beside
+# them, and a late pin delays the whole register tree after the tap instead.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_spacing [expr {90 * $dbu}]
+set bank_offset 25
+set late_derate 1.05
+
+proc mean_register_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock rt_clk -edge_triggered] -filter "is_clock"] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc bank_pin {inst} {
+  return [get_pins [string map {\\ {}} [$inst getName]]/rt_clk]
+}
+
+if {[llength $banks]} {
+  set path_sum 0.0
+  set path_count 0
+  foreach block_name $::env(BLOCKS) {
+    set handle [open $::env(BLOCK_DIR)/$block_name/${block_name}_slow.lib]
+    set text [read $handle]
+    close $handle
+    foreach {- value} [regexp -all -inline {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text] {
+      set path_sum [expr {$path_sum + $value}]
+      incr path_count
+    }
+  }
+  if {$path_count == 0} {
+    error "no clock tree path in the slow views of $::env(BLOCKS)"
+  }
+  set bank_path [expr {$late_derate * $path_sum / $path_count}]
+
+  set port_net [[$block findBTerm rt_clk] getNet]
+  set port_loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend port_loads [$iterm getInst]
+    }
+  }
+  if {[llength $port_loads] != 1 || ![string match BUF* [[[lindex $port_loads 0] getMaster] getName]]} {
+    error "rt_clk drives [llength $port_loads] cells, expected one port buffer"
+  }
+  set port_buffer [lindex $port_loads 0]
+  set tap_net [[$port_buffer findITerm Y] getNet]
+  lassign [$port_buffer getLocation] tap_x tap_y
+
+  # The parasitics are estimated again after connecting through odb, since
+  # insert_buffer stops on EST-0104 otherwise.
+  foreach inst $banks {
+    [$inst findITerm rt_clk] connect $tap_net
+  }
+  estimate_parasitics -placement
+  set repeaters 0
+  set trunk_heads {}
+  foreach inst $banks {
+    set load [$inst findITerm rt_clk]
+    set box [$load getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 + ($tap_y > [$box yMax] ? 2 : -2) * $dbu}]
+    while {1} {
+      set pin [get_pins "[string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]"]
+      insert_buffer -buffer_cell $trunk_buffer -net [$tap_net getName] -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name bank_trunk
+      incr repeaters
+      set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+      set left [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$left <= $trunk_spacing} {
+        break
+      }
+      set vertical [expr {abs($tap_y - $y)}]
+      if {$vertical >= $trunk_spacing} {
+        set y [expr {$y + ($tap_y > $y ? $trunk_spacing : -$trunk_spacing)}]
+      } else {
+        set y $tap_y
+        set step [expr {$trunk_spacing - $vertical}]
+        set x [expr {$x + ($tap_x > $x ? $step : -$step)}]
+      }
+    }
+    lappend trunk_heads [$load getInst]
+  }
+  estimate_parasitics -placement
+
+  # A delay buffer takes about 25 ps at SS, so each round inserts what the
+  # largest gap needs and the estimate is taken again.
+  set pads 0
+  set shared 0
+  for {set round 0} {$round < 20} {incr round} {
+    set target [expr {[mean_register_arrival] - $bank_path + $bank_offset}]
+    set latest ""
+    foreach inst $banks {
+      set arrival [get_property [bank_pin $inst] arrival_max_rise]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    if {$latest > $target + 12} {
+      set loads {}
+      foreach iterm [$tap_net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ni $trunk_heads} {
+          lappend loads [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      insert_buffer -buffer_cell $clock_buffer -net [$tap_net getName] -load_pins $loads \
+        -location [list [expr {$tap_x / double($dbu) + 2}] [expr {$tap_y / double($dbu)}]] -buffer_name bank_shared
+      incr shared
+      estimate_parasitics -placement
+      continue
+    }
+    set changed 0
+    foreach inst $banks {
+      set gap [expr {$target - [get_property [bank_pin $inst] arrival_max_rise]}]
+      if {$gap < 12} {
+        continue
+      }
+      set load [$inst findITerm rt_clk]
+      set box [$load getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + ($tap_y > [$box yMax] ? 3 : -3)}]
+      for {set count 0} {$count < max(1, int($gap / 30))} {incr count} {
+        insert_buffer -buffer_cell $clock_buffer -net [[$load getNet] getName] -load_pins [bank_pin $inst] \
+          -location [list $x $y] -buffer_name bank_delay
+        incr pads
+      }
+      set changed 1
+    }
+    if {!$changed} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  foreach inst $banks {
+    utl::info FLW 52 [format "%s at %.1f ps, target %.1f ps." [get_full_name [bank_pin $inst]] \
+      [get_property [bank_pin $inst] arrival_max_rise] $target]
+  }
+  utl::info FLW 53 "Bank trunk: $repeaters repeaters, $pads delay buffers at the bank pins, $shared on the register side."
+  move_off_macros
+  join_channel_groups
+  detailed_placement
   estimate_parasitics -placement
 }
 
