@@ -759,8 +759,18 @@ Run R22 missed them: the top's registers spread over 336 ps at SS, the flat sess
 puts the top's registers beside the bank pins 250 to 330 ps after the bank's mean
 register clock, and port skew was 79.1 ps. The shortfall comes from the depth of the
 top's tree (3 port buffers, 5 delay buffers and 11 levels to a register) and from the
-estimate's bias above. Until the tree is rebuilt shallower and balanced on routed
-clock wires, the ECO repairs hold against the extracted parasitics.
+estimate's bias above. The top's tree is therefore split in two since run R24. The bank clock pins come off
+the tree builder's net and get a trunk of their own, a BUFx16f repeater every 90 um
+from the first port buffer, with delay buffers by each pin, balanced so that a bank's
+mean flop meets the top's mean register arrival less 25 ps (the bias above). The
+tree builder then balances the top's registers among themselves only. On R24's placed
+top with global routes this put the registers at 672.7 ps mean at SS (823.2 ps), 15
+to 19 cells from the port (21 to 26), the bank's flops -11.8 to +25.3 ps from the
+top's registers beside them (+62.2 to +83.1 ps), and needed 10,183 hold cells
+(12,950), with a spread of 144 ps that still misses the target (record of the top's
+clock tree). It has not been routed in detail yet. Until it is, and the tree is
+balanced on routed clock wires, the ECO repairs hold against the extracted
+parasitics.
 
 Floorplan
 =========
