@@ -107,7 +107,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-foreach inst $added {
+# The new buffers' nets lose their wires, and so do the nets of every cell
+# beside a new buffer in its row. The detailed router stopped on R24's top
+# with DRT-1231 on a flop's data pin next to a hold buffer, whose old wire
+# left the pin no access point.
+proc destroy_wires {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -115,6 +119,27 @@ foreach inst $added {
     }
   }
 }
+
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+}
+set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set freed 0
+foreach inst $added {
+  destroy_wires $inst
+  set box [$inst getBBox]
+  foreach neighbour [dict get $rows [$box yMin]] {
+    set other [$neighbour getBBox]
+    if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach} {
+      destroy_wires $neighbour
+      incr freed
+    }
+  }
+}
+utl::info FLW 48 "$freed cells beside the new buffers have their nets routed again."
 global_route -end_incremental -allow_congestion -congestion_iterations 5 {*}$route_args
 utl::info FLW 45 "[llength $added] hold buffers added on the routed database."
 
@@ -123,7 +148,36 @@ if {[llength $added]} {
   if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
     set iteration_limit [list -droute_end_iter $::env(DRT_END_ITER)]
   }
-  detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1 {*}$iteration_limit
+  # A pin that still has no access point stops the router. Its net loses its
+  # wire and the router starts again, a few times at most.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1 {*}$iteration_limit} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins] && [file exists $out/5_3_eco.log]} {
+      set handle [open $out/5_3_eco.log]
+      set pins [lrange [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] end-1 end]
+      close $handle
+    }
+    if {$attempt >= 4 || ![llength $pins]} {
+      error "detailed routing of the ECO failed: $message"
+    }
+    foreach {- pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if {$iterm eq "NULL"} {
+        error "no pin $pin to free"
+      }
+      destroy_wires [$iterm getInst]
+      utl::warn FLW 47 "Attempt $attempt: $pin had no access point, its cell's nets are routed again."
+    }
+  }
   set violations 0
   if {[file exists $out/5_3_eco_drc.rpt]} {
     set handle [open $out/5_3_eco_drc.rpt]
