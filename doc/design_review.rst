@@ -175,11 +175,15 @@ Protocol models.
        ahead of its registers. The split moves the E6 gate about 97 ps later
        against a 95 ps miss, before the enable's new fan-out to 16 gates.
      - high
-     - ``rsp_ready`` reaches no clock-gate enable. The E6 gates open on every hit
-       and the flops hold through their data input while the register is not free.
-       A retry entry is written on every result of its port and made valid by a
-       push.
-     - bench (every run), ``make reset_sim``, sign-off slack on run R24
+     - A retry entry is written on every result of its port and made valid by a
+       push, so ``rsp_ready`` reaches no retry gate. For E6 the proposed fix, gates
+       open on every hit and flops that hold through their data input, was built in
+       run R24: its select tree to 720 flops took 500 ps and missed by 214 ps, and
+       it added about 3,800 cells at the inner corner. E6 now has one gate for
+       every 15 registers, with ``rsp_ready`` still in the enable, so that each
+       gate's clock comes at most one tree level ahead. Open until a routed run
+       shows the enables' slack.
+     - bench (every run), ``make reset_sim``, record of R24
    * - R-9
      - Much of the top grid's drop gain comes from lining up M6 and M8 pairs with
        the point where the drop check draws each bank's current. With the same

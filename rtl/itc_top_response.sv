@@ -43,7 +43,7 @@ module itc_top_response (
   localparam logic [1:0] STATUS_HIT = 2'd0;
   localparam logic [1:0] STATUS_QUEUED = 2'd1;
   localparam logic [1:0] STATUS_BOUNCED = 2'd2;
-  localparam int RESPONSE_GROUP = 45;     // E6 registers behind one clock gate
+  localparam int RESPONSE_GROUP = 15;     // E6 registers behind one clock gate
 
   // PORT MUX AND E6
   // The select comes from the scheduler's E5 stage, so the far-bank paths see only the 4:1 AND-OR.
@@ -93,12 +93,12 @@ module itc_top_response (
     assign bounced[port] = result_valid & ((status == STATUS_BOUNCED) | top_bounce);
 
     // E6 REGISTER
-    // rsp_ready reaches no clock gate. It arrives 400 ps into the cycle, and a
-    // gate's clock runs about 225 ps ahead of its registers at SS, so as the
-    // gate's enable it missed setup by 95 ps in the sign-off run. The gates
-    // open on every hit and the flops hold through their data input while
-    // the register is not free. A gate of 45 registers stands one tree level
-    // above them, which also gives the bank results more time to the enable.
+    // One clock gate for every 15 registers, so that each gate's clock comes
+    // at most one tree level ahead of its registers. With one gate for all
+    // 720 the gate's clock ran 225 ps ahead, and lkp0_rsp_ready, which
+    // arrives 400 ps into the cycle, missed the enable by 95 ps. Holding the
+    // flops through their data input instead (run R24) put a 500 ps select
+    // tree to 720 flops on the same input, which missed by 214 ps.
     assign response = {ray_tag, data};
 
     for (genvar group = 0; group < 720 / RESPONSE_GROUP; group++) begin : g_group
@@ -106,14 +106,13 @@ module itc_top_response (
 
       itc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (hit),
+        .enable      (load[port]),
         .test_enable (scan_en),
         .gclk        (group_clk)
       );
 
       always_ff @(posedge group_clk) begin
-        if (register_free)
-          rsp_register[group * RESPONSE_GROUP +: RESPONSE_GROUP] <= response[group * RESPONSE_GROUP +: RESPONSE_GROUP];
+        rsp_register[group * RESPONSE_GROUP +: RESPONSE_GROUP] <= response[group * RESPONSE_GROUP +: RESPONSE_GROUP];
       end
     end
 

@@ -321,3 +321,39 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - as R21 and R22
      - as R21 and R22
      - `R23 <top_signoff_r22.rst>`_
+   * - B1
+     - 9685791
+     - itc_bank
+     - global routing with repair, logic of one data channel in its region, shared fill pins over one channel
+     - -39.6 / -39.6
+     - -1,926
+     - -31.0 (fast)
+     - 0 before and after repair
+     - not routed in detail
+     - as R21
+     - as R21
+     - `bank band <bank_band.rst>`_
+   * - B3
+     - 9e89c74
+     - itc_bank
+     - B1's flow, detailed routing left to run to its end, stopped in its tenth iteration at a stall
+     - -39.6 / -39.6 (global routing)
+     - -1,926
+     - -31.0 (fast, global routing)
+     - 0
+     - 3,605 router markers after 10 iterations, all on M4, V4 and M5
+     - as R21
+     - as R21
+     - `bank band <bank_band.rst>`_
+   * - R24
+     - b7ec5f4, ECO of a4dbb85
+     - itc_top
+     - from synthesis on R21's bank views: grid on the bank centre lines, rsp_ready off the gate enables, hold ECO
+     - -246.0 / -246.0 (after the SLVT swap, extracted)
+     - -68,728
+     - -93.7 (slow), -89.2 (fast), after the swap and before the ECO's hold buffers
+     - 1,237 first, 1,405 after repair
+     - 42,466 router markers after the first pass
+     - 52,552 (placed)
+     - 100,255 (global routing)
+     - `R24 <top_r24.rst>`_, `clock tree <top_clock.rst>`_

@@ -13,28 +13,39 @@ full scan and an L-shaped outline that wraps the core's box-test unit.
 
 The design is **not signed off**. Both levels are built from the RTL by make, and both
 have been through the whole sign-off command. The bank (R21, the same to the last digit
-as R16 and R19) is SIGNOFF OPEN: its global routing leaves 328 gcells of overflow after
-repair in the band above its middle channel, its detailed routing stops after 4
-iterations with 4,463 markers, setup misses by 107.6 ps at SS on 8 endpoints, and
-routing, drc, lvs, slack, electrical, clocks and ir fail. The top (R22) is routed with
-the router's first pass only and streamed to GDS with the four bank instances. Its
-sign-off run gives SIGNOFF FAIL with 20 checks passed: setup misses by 95.0 ps and hold
-by 110.8 ps at SS and 80.9 ps at FF, the clock's port skew is 79.1 ps against 50 ps, the
-drop is 8.35% on VDD and 7.24% on VSS against the top's 1.6% share, 38,194 router
-markers stand after the first pass, and crossings failed on a chain end that the list
-named by the wrong bit (fixed in the list since). Most of the top's misses come from
-two causes. The clock on routed wires comes later than the tree's estimate, unevenly
-over the tree's depth (rt_clk spread 336 ps at SS), and global routing leaves overflow
-at the notch's inner corner, where the lookup ports' response wires meet (record of
-R22). The supply grid feeds every rail within 10 um (`scripts/check_rails.tcl`) and an
-own drop estimate (`scripts/ir_estimate.tcl`) agrees with the check within 1.1 mV on R22; over
-the banks the check draws each bank's current at its centre line.
+as R16 and R19) is SIGNOFF OPEN: setup misses by 107.6 ps at SS on 8 endpoints, its
+detailed routing stops after 4 iterations with 4,463 markers, and routing, drc, lvs,
+slack, electrical, clocks and ir fail. The top (R22) gives SIGNOFF FAIL with 20 checks
+passed: setup misses by 95.0 ps and hold by 110.8 ps at SS and 80.9 ps at FF, port skew
+is 79.1 ps against 50 ps, the drop is 8.35% on VDD and 7.24% on VSS against the top's
+1.6% share, and 38,194 router markers stand after the first pass (record of R22).
 `make signoff` ran whole from a clean checkout in R23 and rebuilt both levels to the
-last digit. Every miss stands in `signoff/pending` with its figure.
+last digit.
+
+Since then, and not yet through sign-off:
+
+- The bank's flow routes globally with no overflow (run B1: 78 and 328 gcells in
+  R21), setup -39.6 ps at SS at global routing, but its router still stalls at 3,605
+  markers on M4, V4 and M5 (run B3).
+- The top was rebuilt as run R24 with a supply grid that puts M6 and M8 pairs on the
+  bank rows' centre lines and widens M7 (own estimate on its routed database 21.0 mV
+  on VDD and 18.2 mV on VSS, R22 57.4 and 49.3 mV placed, against 11.2 mV), with
+  `rsp_ready` off every clock-gate enable, and with an ECO that repairs hold on the
+  routed database. Its E6 change cost routability at the notch's inner corner (global
+  routing overflow 1,237 against 362) and its setup after routing is -246.0 ps at SS,
+  most of it clock skew (record of R24).
+- A trunk of its own for the bank clock pins brings the top's registers within 25 ps
+  of the bank's flops on global routes (+62 to +83 ps before) and cuts hold cells from
+  12,950 to 10,183; it is in the flow for the next run (record of the top's clock tree).
+- Cut-line tables, a four-context budget check, a hit-path report, the hand-off views
+  (`make handoff`) and gate-level BIST runs with stuck cells in each macro kind are in
+  place; their figures on R22 and R21 stand in `signoff/pending` and the records.
+
+Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from commit 9e4ead8 unless a row names another run. Timing at placement is
+Figures come from the run that each row names; rows without one come from commit 9e4ead8. Timing at placement is
 with ideal clocks at SS, and every SRAM path rests on the typical-only SRAM views, so
 those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 
@@ -54,22 +65,23 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | SLVT share | at most 25% of cells | bank 5.5% final, top 5.3% final | R16, R22, `scripts/check_floorplan.tcl`, `scripts/check_top_floorplan.tcl` |
 | Bank cells | 21,000 planned (corrected from 23,000) | 20,221 at synthesis, 20,950 placed | R04 |
 | Top cells | 40,000 planned (corrected from 16,000) | 41,047 at synthesis, 47,562 placed | R09 |
-| Mutants caught | at least 85% | bank: 28 of 30 (93.3%; 83.3% by the main bench alone), control draw 19 of 20 (95%; 90.0%) | R19, `signoff run` |
+| Mutants caught | at least 85% | bank: 28 of 30 (93.3%; 83.3% by the main bench alone), control draw 19 of 20 (95%; 90.0%); top: control draw 18 of 20 by the main bench (90.0%), the two left proved to change no output | R19, `signoff run`; top after the reset test of `swap_ready`, `make mutant_proofs` |
 | Coverage, lines and branches | at least 90% | 98.8% and 98.4% | `signoff run --only coverage` on 9e4ead8 and 26dd317 |
-| BIST on the gate netlists | all 42 macros pass within 20,000 cycles | 5,189 cycles from 4 starts, routed netlists of both levels | R21, R22, `make gate_bist` |
+| BIST on the gate netlists | all 42 macros pass within 20,000 cycles | 5,189 cycles from 4 starts, routed netlists of both levels; a stuck cell in one macro of each kind is reported alone (fail bits 11, 25, 39, 41) | R21, R22, `make gate_bist` (record of BIST on the routed netlists) |
 | Gate simulation, top's synthesized netlist | every run from three random starts and all ones | 11 of 11 pass | `signoff run --only gatesim` on b555ba8 (final netlist not built) |
 | Gate simulation, routed bank netlist | every run from three random starts and all ones | 22 of 22 items (88 runs) pass | R19, `signoff run` |
 | Bank clock tree at SS and FF, func and bist | setup and hold met | setup +13.8 ps, hold +13.7 ps (estimated, placement parasitics) | R16 |
 | Bank clock insertion, extracted | balanced | rt_clk 287.4 to 396.6 ps at SS, 164.5 to 240.8 ps at FF, 453 buffers | R16, `make clock_report` |
-| Bank global routing | no overflow | 78 gcells after 40 iterations, 328 after repair (open) | R16, R19 |
-| Bank detailed routing | no violation | 4,463 markers, router cut at 4 iterations (open) | R16, R19 |
+| Bank global routing | no overflow | 0 gcells before and after repair (open before: 78 and 328 in R16, R19) | B1, B3 (record of the bank band) |
+| Bank detailed routing | no violation | 3,605 markers after 10 iterations, stalled on M4, V4 and M5 (open; 4,463 after 4 in R16, R19) | B3 |
 | Bank setup and hold, sign-off | met in every mode and corner | setup -107.6 ps at SS in func and bist, hold met (estimated, open) | R16, R19, `signoff run` |
 | Bank IR drop | 0.4% share | 0.82% VDD, 0.85% VSS (open) | R16, R19, `signoff run` |
 | Bank sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 19 checks pass; routing, drc, lvs, slack, electrical, clocks and ir fail, each in `signoff/pending`; lock was not compared in that checkout, which had no lock folder beside it (20 pass with it in R19) | R21 |
 | Top clock tree, every mode at SS and FF | setup and hold met | setup -33.0 ps, hold +10.2 ps at SS and +10.0 ps at FF, 10,343 hold cells (estimated) | R22 |
-| Top global routing | no overflow | 362 gcells after 15 iterations, 451 after repair (open; R21 522 and 637, R20 320 and 445) | R20, R21, R22 |
-| Top detailed routing | no violation | 38,194 markers after the router's first pass only (open; R21 38,115) | R22 |
+| Top global routing | no overflow | 1,237 gcells after 15 iterations, 1,405 after repair (open; R22 362 and 451) | R24, R22 |
+| Top detailed routing | no violation | 42,466 markers after the router's first pass only (open; R22 38,194) | R24, R22 |
 | Top setup and hold after detailed routing | met in every mode and corner | setup -95.5 ps at SS (TNS -1,558) after the ECO's 2,947 SLVT swaps, -261.6 ps before; hold -110.8 ps at SS, -81.4 ps at FF (extracted, estimated, open; R21 -190.6, -147.8, -122.6) | R22 |
+| Top setup and hold after the ECO, R24 | met in every mode and corner | ECO_ROW | R24 (record of R24) |
 | Top clock, routed against estimated | the tree's estimate holds | registers 4.5 to 188 ps later on global routes, 81.7 ps on average (probe, views of the bank's tree stage) | R19 record |
 | Top clock insertion, extracted | balanced | rt_clk 587.4 to 923.4 ps at SS, 424.1 to 638.0 ps at FF, 1,487 buffers; hclk 138.5 to 174.0 ps at SS (R21: rt_clk 586.1 to 996.7 ps) | R22, `make clock_report` |
 | Top GDS | the top with the four bank instances | streamed, 3,466,312 instances | R22, `make gds` |
@@ -77,8 +89,11 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Top floorplan check, routed | every item | passes; SLVT 3,246 of 60,750 cells (5.3%) | R22, `scripts/check_top_floorplan.tcl` on the final database |
 | Scan shift of the routed top netlist | every chain shifts without a mismatch | 38 of 38 chains, 3,874 shift cycles | R19, R21, R22, `make scan_sim` |
 | Flat timing, both levels, extracted | met in every mode and corner | setup -137.5 ps at SS; hold -184.5 ps at SS, -128.7 ps at FF (open; R21: -103.0, -156.7, -115.2) | R22, `make flat_timing` |
+| Bank budgets in the four places | every bank pin within the bank's own budget in every mode and corner | not met: 1,124 pin checks over in func at SS, nearly all output hold, the top's capturing registers 250 to 330 ps after the bank's mean register clock; 1,197 pins a bank without a figure in shift | R22 on R21, `make budget_check` |
+| Hit path, flat | every stage met at SS and FF | setup met in every segment; hold -74.7 ps at SS on E5 to E6 from u_bank2, -31.3 ps at FF on the lookup ports to E0 | R22 on R21, `make hit_path` |
+| Hand-off views | built and read back | 13 of 13 views read back, 6 bad files fail | R22 and R21 databases, `make handoff` (hand-off note) |
 | Top gate simulation and coverage, routed netlist | as in the limits | gatesim 22 of 22, coverage and mutants pass | R22, `signoff run` |
-| IR split | bank 0.4%, top 1.6%, sum at most 2% | not met: bank 0.82% VDD, 0.85% VSS (R21); top 8.35% VDD (58.5 mV at u_bank3) and 7.24% VSS (50.7 mV at u_bank1) fed under the bump pads (R22; R21 10.8% and 55.0%); own estimate on R22's placed top 57.4 and 50.7 mV | R21, R22, `signoff run`; record of the top supply grid |
+| IR split | bank 0.4%, top 1.6%, sum at most 2% | not met: bank 0.82% VDD, 0.85% VSS (R21); top 8.35% VDD (58.5 mV at u_bank3) and 7.24% VSS (50.7 mV at u_bank1) fed under the bump pads (R22); own estimate on R24's routed database 21.0 mV VDD and 18.2 mV VSS against 11.2 mV, 36.5 mV with the same straps off the centre lines (estimate) | R21, R22, `signoff run`; R24, `scripts/ir_estimate.tcl`; the specification, Grid budget |
 
 The four-state reset simulation in Icarus passes: no control output of the top is
 unknown after reset (`make reset_sim`). Both protocol models pass, and each catches
