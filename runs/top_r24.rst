@@ -86,8 +86,8 @@ The E6 change cost routability at the inner corner. The flops now hold through a
 multiplexer on their data input, and with its select tree and feedback that is about
 3,800 more cells in the 30 um around the corner. Global routing's overflow grew most
 on M2, M3 and M4 (430, 269 and 291 against 100, 94 and 90). The wider M7 straps took 10%
-of M7's resources but added only 10 units of M7 overflow. The report puts 663 units
-near the corner and 480 inside the notch, against 238 and 202 in R22's report.
+of M7's resources but added only 10 units of M7 overflow. The report after repair puts 639 units
+near the corner and 621 inside the notch, against 238 and 202 in R22's (map: itc_top_congestion.png).
 
 Setup after routing is dominated by clock skew, not by the corner's paths. The worst
 ``rt_clk`` path after the swap runs from ``u_miss_seq.ret_upper`` to a return buffer

@@ -130,6 +130,7 @@ come since, both to simulation-only assertions, which synthesis does not read:
 | `make gate_bist` | the bench's BIST test on the final netlists of both levels, and its bad cases: a tied write enable, and a stuck cell in one macro of each kind, each reported alone |
 | `make flat_timing`, `make budget_check`, `make hit_path` | flat timing of both levels with extracted parasitics, each bank pin's budget in all four places, and the slack of each stage of the hit path |
 | `make cut_table` | the wires across each cut line of a level against the tracks that global routing sees there |
+| `$PYTHON_EXE scripts/congestion_map.py DEF REPORT PNG` | the global router's overflow drawn over the macros (`runs/itc_top_congestion.png` from R24, `runs/itc_bank_congestion.png` from B3, which has none) |
 | `make mutant_proofs` | the proofs that the two surviving control mutants of the top change no output |
 | `make handoff` | the hand-off views of both levels from their final databases, read back, with a manifest (see the hand-off note) |
 | `make scan_sim`, `make clock_report` | the scan shift simulation and the skew and insertion delay of a level |
