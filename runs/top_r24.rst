@@ -73,7 +73,7 @@ Results
    * -
      - detailed routing of the ECO
      - not run in R22
-     - ECO_DRT
+     - stopped on pins without access points (DRT-1231), not finished
    * - own drop estimate, routed database
      - worst bank VDD / VSS (mV)
      - 57.4 / 49.3 (placed)
