@@ -73,7 +73,7 @@ Results
    * -
      - detailed routing of the ECO
      - not run in R22
-     - stopped on pins without access points (DRT-1231), not finished
+     - stopped on pins without access points (DRT-1231) twice, then stopped by hand
    * - own drop estimate, routed database
      - worst bank VDD / VSS (mV)
      - 57.4 / 49.3 (placed)
@@ -132,11 +132,24 @@ and 1,661 um2) and then with GPL-0307 (2,042 and 2,898 um2), after GPL-0302 (the
 target density too low for the free area). The regions need another form, for example
 a soft region, before the arrangement can be judged. Neither attempt is in the flow.
 
+The ECO's detailed routing
+--------------------------
+
+The ECO added 2,724 hold buffers and its detailed routing did not finish. The first
+attempt stopped at the start of its first iteration with DRT-1231 on
+``u_miss_seq.u_table.g_entry[12].entry_line[32]$_DFF_P_/D``, a flop's data pin beside
+a new buffer. The stage then freed the nets of the 11,008 cells beside new buffers and
+restarts the router on such a pin. The second run met DRT-1231 on
+``seq_fill_data[65]$_DFF_P_/D`` and restarted, reported 288,074 and then 576,141
+violations at 10% of its first iteration, printed marker warnings without progress,
+and was stopped by hand about 45 minutes in. Freeing the neighbours' wires made the
+router's first pass far larger than the buffers alone, so the next attempt should free
+only the pins that the router names, or place the buffers with a site of room on each
+side.
+
 Not run
 -------
 
 Sign-off was not run on R24, so its drop, slack, clocks and routing figures come only
-from the flow's own reports and the own estimate. Flat timing, the budget check and
-the hit-path report were not run on it. The first ECO attempt stopped with DRT-1231 on
-``u_miss_seq.u_table.g_entry[12].entry_line[32]$_DFF_P_/D``, beside a new hold
-buffer, which the ECO now handles.
+from the flow's own reports and the own estimate. The final stage, flat timing, the
+budget check and the hit-path report were not run on it.

@@ -81,7 +81,7 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Top global routing | no overflow | 1,237 gcells after 15 iterations, 1,405 after repair (open; R22 362 and 451) | R24, R22 |
 | Top detailed routing | no violation | 42,466 markers after the router's first pass only (open; R22 38,194) | R24, R22 |
 | Top setup and hold after detailed routing | met in every mode and corner | setup -95.5 ps at SS (TNS -1,558) after the ECO's 2,947 SLVT swaps, -261.6 ps before; hold -110.8 ps at SS, -81.4 ps at FF (extracted, estimated, open; R21 -190.6, -147.8, -122.6) | R22 |
-| Top setup and hold after the ECO, R24 | met in every mode and corner | setup -246.0 ps at SS (TNS -68,728) after 8,538 SLVT swaps; hold -93.7 ps at SS and -89.2 ps at FF before the ECO's 2,724 hold buffers, whose detailed routing stopped on pins without access points (DRT-1231) and did not finish in the session (extracted, estimated, open) | R24 (record of R24) |
+| Top setup and hold after the ECO, R24 | met in every mode and corner | setup -246.0 ps at SS (TNS -68,728) after 8,538 SLVT swaps; hold -93.7 ps at SS and -89.2 ps at FF before the ECO's 2,724 hold buffers, whose detailed routing stopped on pins without access points (DRT-1231) and was stopped (extracted, estimated, open) | R24 (record of R24) |
 | Top clock, routed against estimated | the tree's estimate holds | registers 4.5 to 188 ps later on global routes, 81.7 ps on average (probe, views of the bank's tree stage) | R19 record |
 | Top clock insertion, extracted | balanced | rt_clk 587.4 to 923.4 ps at SS, 424.1 to 638.0 ps at FF, 1,487 buffers; hclk 138.5 to 174.0 ps at SS (R21: rt_clk 586.1 to 996.7 ps) | R22, `make clock_report` |
 | Top GDS | the top with the four bank instances | streamed, 3,466,312 instances | R22, `make gds` |
