@@ -107,10 +107,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-# The new buffers' nets lose their wires, and so do the nets of every cell
-# beside a new buffer in its row. The detailed router stopped on R24's top
-# with DRT-1231 on a flop's data pin next to a hold buffer, whose old wire
-# left the pin no access point.
+# The new buffers' nets lose their wires. Freeing the nets of every cell
+# beside a new buffer as well made the router's first pass on R24's top far
+# larger than the buffers (576,141 violations at 10%), so only the pins that
+# the router names below are freed.
 proc destroy_wires {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -120,26 +120,9 @@ proc destroy_wires {inst} {
   }
 }
 
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    dict lappend rows [[$inst getBBox] yMin] $inst
-  }
-}
-set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set freed 0
 foreach inst $added {
   destroy_wires $inst
-  set box [$inst getBBox]
-  foreach neighbour [dict get $rows [$box yMin]] {
-    set other [$neighbour getBBox]
-    if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach} {
-      destroy_wires $neighbour
-      incr freed
-    }
-  }
 }
-utl::info FLW 48 "$freed cells beside the new buffers have their nets routed again."
 global_route -end_incremental -allow_congestion -congestion_iterations 5 {*}$route_args
 utl::info FLW 45 "[llength $added] hold buffers added on the routed database."
 
