@@ -143,9 +143,9 @@ restarts the router on such a pin. The second run met DRT-1231 on
 ``seq_fill_data[65]$_DFF_P_/D`` and restarted, reported 288,074 and then 576,141
 violations at 10% of its first iteration, printed marker warnings without progress,
 and was stopped by hand about 45 minutes in. Freeing the neighbours' wires made the
-router's first pass far larger than the buffers alone, so the next attempt should free
-only the pins that the router names, or place the buffers with a site of room on each
-side.
+router's first pass far larger than the buffers alone, so the ECO now frees only the
+pins that the router names. Placing the buffers with a site of room on each side is
+the other way, not tried.
 
 Not run
 -------
