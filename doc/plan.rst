@@ -1131,6 +1131,14 @@ band over the middle channel is at 87% (171 wires over 70%), with M2 at 90% and 
 over) and 76% (62 over). The bank's band would need about 244 more router tracks over
 the middle channel, which is about 9 um more band at 28 tracks per um.
 
+Run B1 took the bank's load off the band instead of growing it. Logic closed on one
+data channel joins that channel's region, and a fill bit shared by two channels gets
+its pin over one of them. After global routing and repair the band over the middle
+channel is at 75%, its mouth at 77%, the other mouths at 69% and 64%, channel 0 at
+63% and the tag column at 9%, with no overflow (record of the bank band). Two cuts are
+still over 70%: the middle mouth carries 512 data bits of the 624 wires that 70%
+allows.
+
 Power grid
 ==========
 
