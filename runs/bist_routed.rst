@@ -7,13 +7,13 @@ each of the four banks four ``fakeram7_64x28`` tag macros, five
 ``fakeram_256x128`` (three transform, two root) and one ``fakeram_256x64``
 record macro. We ran the bench's BIST test on the final netlists of both
 levels, R22's routed top with R21's routed bank inside it four times, both
-taken from the R23 rebuild of those databases:
+taken from the R23 rebuild of those databases (its build folder written R23 below):
 
 ::
 
    make gate_bist NUM_THREADS=2 GATE_DIR=build/gate_bist \
-     GATE_TOP=/var/cache/itc/r23build/itc_top/6_final.v \
-     GATE_BANK=/var/cache/itc/r23build/itc_bank/6_final.v
+     GATE_TOP=R23/itc_top/6_final.v \
+     GATE_BANK=R23/itc_bank/6_final.v
 
 Every run passed or failed as it must. BIST passes all 42 macros in 5,189
 cycles of the specification's 20,000, and finds one stuck cell in one macro of
