@@ -31,9 +31,12 @@ Since then, and not yet through sign-off:
   bank rows' centre lines and widens M7 (own estimate on its routed database 21.0 mV
   on VDD and 18.2 mV on VSS, R22 57.4 and 49.3 mV placed, against 11.2 mV), with
   `rsp_ready` off every clock-gate enable, and with an ECO that repairs hold on the
-  routed database. Its E6 change cost routability at the notch's inner corner (global
-  routing overflow 1,237 against 362) and its setup after routing is -246.0 ps at SS,
-  most of it clock skew (record of R24).
+  routed database. Holding the E6 flops through their data input cost routability at
+  the notch's inner corner (global routing overflow 1,237 against 362) and missed
+  setup from `rsp_ready` by 214 ps, so E6 is back to clock gating with one gate for
+  every 15 registers, not yet built. Setup after routing is -246.0 ps at SS, most of
+  it clock skew, and the ECO's detailed routing did not finish, so R24 has no final
+  database (record of R24).
 - A trunk of its own for the bank clock pins brings the top's registers within 25 ps
   of the bank's flops on global routes (+62 to +83 ps before) and cuts hold cells from
   12,950 to 10,183; it is in the flow for the next run (record of the top's clock tree).
