@@ -1,5 +1,5 @@
 Top run R24: grid on the bank centre lines, rsp_ready off the gate enables, hold ECO
-===================================================================================
+====================================================================================
 
 R24 rebuilt the top from synthesis on R21's bank views, at commit b7ec5f4 with 8
 threads, and its ECO stage again with ``flow/eco.tcl`` of commit a4dbb85 after the
