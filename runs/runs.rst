@@ -357,3 +357,27 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - 52,552 (placed)
      - 100,255 (global routing)
      - `R24 <top_r24.rst>`_, `clock tree <top_clock.rst>`_
+   * - C0 to C6
+     - d7c2960
+     - itc_top
+     - clock tree trials on R24's placement, judged on global routes; C6 is the committed bank trunk run through the tree and hold stages
+     - -272.9 (C6, global routes)
+     - -78,300 (C6)
+     - -81.5 (C6, slow, before hold repair); 10,183 hold cells after
+     - not counted
+     - not routed in detail
+     - as R24
+     - 99,715 (C6 after hold repair)
+     - `clock tree <top_clock.rst>`_
+   * - P1
+     - 1863ab5 with a trial place.tcl
+     - itc_top
+     - exclusive regions for each port's E6 registers; global placement diverged twice (GPL-0305, GPL-0307), not in the flow
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 52,552 (netlist of R24)
+     - not reached
+     - `R24 <top_r24.rst>`_

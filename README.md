@@ -9,7 +9,7 @@ prefetch predictor, the AHB-Lite register port and the test controller. It is bu
 ASAP7 for `rt_clk` at 1.0 GHz at SS (0.63 V, 100 C), with 42 SRAMs behind BIST collars,
 full scan and an L-shaped outline that wraps the core's box-test unit.
 
-![itc_top after routing, the four banks and the predictor macros in blue, the top's cells in orange (run R22)](runs/itc_top_route.png)
+![itc_top after the first pass of detailed routing, the four banks and the predictor macros in blue, the top's cells in orange (run R24, before fill and ECO)](runs/itc_top_route.png)
 
 The design is **not signed off**. Both levels are built from the RTL by make, and both
 have been through the whole sign-off command. The bank (R21, the same to the last digit
