@@ -48,7 +48,7 @@ Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the run that each row names; rows without one come from commit 9e4ead8. Timing at placement is
+Figures come from the run that each row names, and the run table (`runs/runs.rst`) gives each run's commit; rows without a run come from commit 9e4ead8. Timing at placement is
 with ideal clocks at SS, and every SRAM path rests on the typical-only SRAM views, so
 those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 
