@@ -8,7 +8,6 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_DIR ?= constraints
 PYTHON_EXE ?= python3
 CLOCK_PERIOD := 1000
-ALLOW_OVERFLOW ?= 0
 ROUTE_REPAIR ?=
 DRT_END_ITER ?=
 DRT_END_ITER_ARG := $(DRT_END_ITER)
@@ -31,7 +30,8 @@ CORE_UTILIZATION := 53
 SIGNAL_LAYERS := M2-M5
 CLOCK_LAYERS := M4-M5
 TIMING_REPAIR := 1
-LEVEL_DRT_END_ITER := 4
+LEVEL_DRT_END_ITER := 10
+LEVEL_ALLOW_OVERFLOW := 1
 else ifeq ($(LEVEL),itc_top)
 MACROS := fakeregfile_64x64
 OTHER_MACROS := $(BANK_MACROS)
@@ -43,15 +43,28 @@ SIGNAL_LAYERS := M2-M7
 CLOCK_LAYERS := M4-M7
 TIMING_REPAIR := 1
 LEVEL_DRT_END_ITER := 10
+LEVEL_ALLOW_OVERFLOW := 0
 else
 $(error LEVEL must be itc_bank or itc_top)
 endif
+# OVERFLOW GATE
+# Detailed routing starts only on a global route without overflow, unless
+# ALLOW_OVERFLOW is 1. The bank allows it: since its tag ways stand on the
+# M4 tracks (run B9), its global route after repair left one gcell 16 of 15
+# tracks full in the band above the macros, and the router ended with 2
+# markers in 10 iterations. ALLOW_OVERFLOW on the command line overrides the
+# level's setting; one from the environment is ignored, since a make for one
+# level exports its own to the makes that it calls.
+ifneq ($(origin ALLOW_OVERFLOW),command line)
+override ALLOW_OVERFLOW := $(LEVEL_ALLOW_OVERFLOW)
+endif
+
 # DETAILED ROUTING LIMIT
 # Each level's detailed routing stops after a set number of iterations and
-# what is left stands in the router's report. The bank's global routing
-# leaves no overflow since run B1, but its router stalls at about 3,600
-# markers from the seventh iteration on (run B3: 15,915, 7,096, 6,658, 4,191, 3,797, then 3,708 to
-# 3,605 through the tenth), all on M4, V4 and M5, so it stops after 4. The
+# what is left stands in the router's report. The bank's router came to 2
+# markers in 10 iterations once its tag ways stood on the M4
+# tracks (run B9; before, it stalled at about 3,600 on the ways' pin edges,
+# run B3), so it stops after 10. The
 # top's router, on a global route with no overflow since run R25, came to 1
 # marker in 7 iterations and 73 minutes, so its limit of 10 leaves it to end
 # by itself. DRT_END_ITER on the command line overrides the level's limit.
@@ -106,7 +119,7 @@ $(B)/1_synth.v: $(SUMS)/synth
 
 # FLOORPLAN AND GRID
 $(SUMS)/floorplan: $(B)/1_synth.v FORCE
-	$(call checksum,$< flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl $(COMMON) $(BLOCK_VIEWS),LEVEL MACROS BLOCKS CORE_UTILIZATION SIGNAL_LAYERS CLOCK_LAYERS,openroad -version;)
+	$(call checksum,$< flow/floorplan.tcl flow/pin_tracks.tcl flow/$(LEVEL)/floorplan.tcl $(COMMON) $(BLOCK_VIEWS),LEVEL MACROS BLOCKS CORE_UTILIZATION SIGNAL_LAYERS CLOCK_LAYERS,openroad -version;)
 
 $(B)/2_floorplan.odb: $(SUMS)/floorplan
 	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
@@ -132,7 +145,7 @@ $(B)/3_2_scan.odb: $(SUMS)/scan
 	@grep FLW-0014 $(B)/3_2_scan.log
 
 $(SUMS)/place: $(B)/3_2_scan.odb FORCE
-	$(call checksum,$< flow/place.tcl $(wildcard flow/$(LEVEL)/place.tcl flow/$(LEVEL)/ports.tcl) $(COMMON) $(SDC_DIR)/$(LEVEL)_func.sdc $(BLOCK_VIEWS),LEVEL TIMING_REPAIR,openroad -version;)
+	$(call checksum,$< flow/place.tcl $(wildcard flow/$(LEVEL)/place.tcl flow/$(LEVEL)/ports.tcl) flow/ports.tcl $(COMMON) $(SDC_DIR)/$(LEVEL)_func.sdc $(BLOCK_VIEWS),LEVEL TIMING_REPAIR,openroad -version;)
 
 $(B)/3_place.odb: $(SUMS)/place
 	$(call run,3_place,PLACE_STEP=detail MODE=func $(OPENROAD) flow/place.tcl)
@@ -339,6 +352,11 @@ ci-bank: $(B)/3_2_scan.odb
 	fi
 	@grep -q "^FAIL slvt_share" $(B)/check_floorplan_bad.log || { cat $(B)/check_floorplan_bad.log; exit 1; }
 	@echo "the floorplan check fails tests/cases/itc_bank_bad_floorplan.def, as it must: $$(grep -c '^FAIL' $(B)/check_floorplan_bad.log) items"
+	@if CHECK_DB=tests/cases/itc_bank_pins_off_track.def openroad -exit -no_init scripts/check_pin_tracks.tcl > $(B)/check_pin_tracks_bad.log 2>&1; then \
+	  echo "the pin-on-track check passed tests/cases/itc_bank_pins_off_track.def"; exit 1; \
+	fi
+	@grep -q "65 macro pins lie off their layer's tracks" $(B)/check_pin_tracks_bad.log || { cat $(B)/check_pin_tracks_bad.log; exit 1; }
+	@echo "the pin-on-track check fails tests/cases/itc_bank_pins_off_track.def, as it must: way 0's 65 pins"
 	$(PYTHON_EXE) scripts/check_scan.py --chains $(B)/3_2_scan_chains.txt --count 8
 	@for case in scan_bad_balance_chains.txt scan_bad_count_chains.txt; do \
 	  if $(PYTHON_EXE) scripts/check_scan.py --chains tests/cases/$$case --count 8 > $(B)/check_$${case%.txt}.log 2>&1; then \

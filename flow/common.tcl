@@ -421,3 +421,127 @@ proc move_off_macros {} {
   }
   utl::info FLW 45 "$moved cells moved off macros."
 }
+
+# GATED BRANCHES
+# A clock gate whose registers' mean arrival at the corner lies more than
+# tolerance (ps) after the clock's mean register arrival moves its clock
+# input to the tree net whose arrival brings them nearest that mean, at most
+# attempts times; with estimate 1 the wires are estimated again after
+# each move. With reach (um) above zero, only tree nets whose driver
+# stands within reach of the gate are taken, so that the new wire stays
+# short. Gates on other clocks' trees are left alone. Returns the gates
+# moved, with the nets they left.
+
+# Register clock pins under a gate's output, through buffers
+proc gate_registers {inst} {
+  set pins {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins [string map {\\ {}} [$load getName]]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+# Outputs of the tree's buffers from a clock port: net, driver, arrival
+proc tree_nets {port_name} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm $port_name] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      lappend nets $output
+      lappend found [list $output $inst [get_property [get_pins [string map {\\ {}} [$inst getName]]/Y] arrival_max_rise]]
+    }
+  }
+  return $found
+}
+
+proc balance_gates {clock corner tolerance reach attempts estimate} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved {}
+  set clock_nets [list [[$block findBTerm $clock] getNet]]
+  foreach entry [tree_nets $clock] {
+    lappend clock_nets [lindex $entry 0]
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_input [$inst findITerm CLK]
+    if {[$clock_input getNet] ni $clock_nets} {
+      continue
+    }
+    set gate_name [string map {\\ {}} [$inst getName]]
+    lassign [$inst getLocation] gate_x gate_y
+    set first_net [$clock_input getNet]
+    for {set attempt 0} {$attempt < $attempts} {incr attempt} {
+      set registers [gate_registers $inst]
+      if {![llength $registers]} {
+        break
+      }
+      set target [mean_clock_arrival $clock $corner]
+      set sum 0.0
+      foreach pin $registers {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      }
+      set offset [expr {$sum / [llength $registers] - $target}]
+      if {$offset <= $tolerance} {
+        break
+      }
+      set want [expr {[get_property [get_pins $gate_name/CLK] arrival_max_rise] - $offset}]
+      set best ""
+      foreach candidate [tree_nets $clock] {
+        lassign $candidate net driver arrival
+        lassign [$driver getLocation] x y
+        if {$reach > 0 && abs($x - $gate_x) + abs($y - $gate_y) > $reach * $dbu} {
+          continue
+        }
+        if {$best eq "" || abs($arrival - $want) < $best_error} {
+          set best $net
+          set best_error [expr {abs($arrival - $want)}]
+          set best_arrival $arrival
+        }
+      }
+      if {$best eq "" || $best eq [$clock_input getNet]} {
+        utl::info FLW 63 [format "%s: %d registers %.1f ps after the mean of %.1f ps, no better tree net within reach." \
+          $gate_name [llength $registers] $offset $target]
+        break
+      }
+      $clock_input disconnect
+      $clock_input connect $best
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
+      utl::info FLW 61 [format "%s: %d registers %.1f ps after the mean of %.1f ps, clock input moved to %s (%.1f ps, wanted %.1f ps)." \
+        $gate_name [llength $registers] $offset $target [$best getName] $best_arrival $want]
+    }
+    if {[$clock_input getNet] ne $first_net} {
+      lappend moved [list $inst $first_net]
+    }
+  }
+  utl::info FLW 62 "[llength $moved] clock gate inputs moved."
+  return $moved
+}

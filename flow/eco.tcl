@@ -101,9 +101,25 @@ if {[file exists $level_script]} {
   source $level_script
 }
 global_route -start_incremental -allow_congestion -congestion_iterations 1
+
+# Two more steps were tried here and are left out (record of run B9): moving
+# a late clock gate's input to an earlier tree net on the extracted wires
+# (balance_gates in the common procedures), and giving the driver of each
+# net over its slew limit the next larger drive. On B9 the result gate's
+# move to a net 100 um away left its registers 104 ps after the mean once
+# routed, against 40 ps before, and the ECO's router stalled at 2,109 to
+# 2,538 markers, many of them on the nets of resized cells, from 2 before
+# the ECO.
+
+# Buffering builds each new net's tree from the global routes, and on B9's
+# routed bank and R25's routed top it stopped on a net whose route reached
+# one of its two pins (RSZ-0074). Repair then runs again without buffering.
 foreach mode {func bist} {
   read_mode $mode
-  repair_timing -setup -setup_margin 5 -skip_pin_swap
+  if {[catch {repair_timing -setup -setup_margin 5 -skip_pin_swap} message]} {
+    utl::warn FLW 65 "Setup repair in $mode stopped ($message), so it runs again without buffering."
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffering
+  }
 }
 repair_hold 3 {func bist}
 set added {}
@@ -230,7 +246,15 @@ if {[llength $added]} {
     close $handle
   }
   utl::info FLW 21 "$violations routing violations after detailed route of the ECO."
+}
 
+# The database is written ahead of extraction, which drops the router's
+# patches. Written after it, R25's top and B4's bank reached sign-off with
+# thousands of corner-spacing items that their routers had not reported
+# (6,202 on M3 of R25 against the router's 235 markers).
+write_db $out/5_3_eco.odb
+
+if {[llength $added]} {
   # The new buffers' wires are extracted for the report, once routing is
   # done. The final stage extracts the whole database again after fill.
   define_process_corner -ext_model_index 0 X
@@ -242,4 +266,3 @@ if {[llength $added]} {
 }
 
 report_modes $out/5_3_eco_timing.txt
-write_db $out/5_3_eco.odb

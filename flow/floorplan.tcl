@@ -101,6 +101,9 @@ if {$::env(CORE_UTILIZATION) ne ""} {
 # MACROS AND PINS
 source $flow_dir/$level/floorplan.tcl
 
+# PINS ON TRACKS
+source $flow_dir/pin_tracks.tcl
+
 # ROUTING LAYERS
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 

@@ -98,10 +98,36 @@ set tag_low [expr {$row_top - 3 * $tag_pitch - $tag_height}]
 if {$tag_low < [[$record getBBox] yMax] / double($dbu) + 2 * $macro_halo} {
   error "the tag column does not fit above the record macro"
 }
+# The pins stand on the M4 pitch of 0.048 um from each way's own edge, and
+# the row pitch is no multiple of it, so ways 0 to 2 had their pins off the
+# M4 tracks, where the router left 3,705 of run B4's 3,732 markers. Each way
+# now moves by the least amount, under half a track, that puts its pins on
+# the tracks; the gaps between the ways become 0.19 to 0.24 um.
+proc track_shift {inst} {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    if {[$layer getDirection] ne "HORIZONTAL"} {
+      continue
+    }
+    lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+    set box [$iterm getBBox]
+    set off [expr {(([$box yMin] + [$box yMax]) / 2 - $origin) % $step}]
+    return [expr {$off <= $step / 2 ? -$off : $step - $off}]
+  }
+  error "[$inst getName] has no signal pin on a horizontal layer"
+}
 set index 0
 foreach part $tag_order {
   set inst [pick $tag_macros $part]
   place_macro_at $inst $tag_x [expr {$tag_low + $index * $tag_pitch}] MY
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + [track_shift $inst]}]
+  $inst setPlacementStatus FIRM
   incr index
 }
 
