@@ -821,6 +821,14 @@ channel:
 An earlier floorplan had the tag column in the middle of the band, and its global
 routing did not converge (see the run records, bank routing).
 
+Each tag macro has a signal pin on every M4 track of its pin edge, counted from its
+own lower edge, so each macro stands where its pins fall on the M4 tracks: the
+column's nominal pitch of one row pitch plus a gap is moved by under half a track per
+macro. The floorplan stage of both levels stops when any macro or block pin is off
+its layer's tracks. With the tag pins off the tracks the bank's router stalled at
+about 3,700 markers on their pin edges; on the tracks it ended with 2 (record of bank
+run B9).
+
 Die
 ---
 

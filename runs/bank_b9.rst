@@ -13,7 +13,7 @@ The cause of the bank's router markers
 Each tag way (``fakeram7_64x28``) has 65 signal pins on its east edge, on M4, one on
 every M4 track (0.048 um), counted from the way's own lower edge. The ways stood one
 row pitch apart (6.21 um), and 6.21 is no multiple of 0.048, so the pins of ways 0, 1
-and 2 lay 42, 12 and 30 nm off the M4 tracks; only way 3, whose lower edge the
+and 2 lay 6, 12 and 18 nm from the nearest M4 track; only way 3, whose lower edge the
 floorplan sets 6 um below the top of the macro band, happened to be on them. Every wire into those 195 pins needed
 a jog, on a pin edge where every track is a pin, and there the router left 3,705 of
 B4's 3,732 markers. The data macros and, at the top, the banks and the predictor
@@ -99,13 +99,113 @@ In the second, the result gate moved from a net at 153 ps to one at 100.9 ps abo
 355.1 ps at SS), against 40.4 ps before the ECO: the new wire cost more than it
 gained. The slew step gave the driver of each net with a pin over its limit the next
 larger drive of its cell (162 pins, 38 of 44 drivers, among them SDFHx1 to SDFHx2);
-the ECO's router then twice lost a pin's access point on an upsized flop (DRT-1231)
-and stalled with many markers on the nets of resized cells. Both steps are out of
-the ECO again; the procedure stays among the common ones for a later try at the tree
-stage.
+the ECO's router then lost a pin's access point on a flop (DRT-1231), twice in the
+first try, and stalled with many markers on the nets of resized cells. Both steps are
+out of the ECO again; the procedure stays among the common ones for a later try at
+the tree stage.
+
+B9's final ECO, without either step, ran the committed ECO. Its setup repair in bist
+stopped on RSZ-0074 (a net whose global route reached one of its two pins) and ran
+again without buffering; the ECO added 28 cells and resized 35. Its router lost the
+access point of ``miss_id[12]``'s SE pin (DRT-1231) again, freed that flop's nets and
+started over, and stalled at 615 markers after 10 iterations (1,413 after the first),
+318 of them shorts, most on a few nets of repair and placement buffers
+(``net3121``, ``net4014``) in the band above the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B9, extracted
+     - setup SS (func / bist)
+     - hold SS
+     - hold FF
+     - router markers
+   * - before the ECO
+     - -176.9 / -176.9
+     - -27.0
+     - -46.7
+     - 2
+   * - after the ECO (final database)
+     - -14.4 / -15.1
+     - +4.6
+     - +3.1 / +3.7
+     - 615
+
+The setup misses are the result ports. An own probe of the final database (each
+port register's clock arrival at SS, extracted) puts the 4,286 port registers' mean
+at 356.7 ps and 164 result registers more than 50 ps after it, the latest at 486.7
+ps (B7: 312 registers, 464.8 ps), so their output paths miss the 700 ps output
+budget. Port skew is the next item of the bank's closure.
 
 The ECO's database and the router's patches
 -------------------------------------------
 
 The ECO wrote its database after ``extract_parasitics``, which drops the router's
 patches. It now writes it first (record of R25's sign-off).
+
+Sign-off of B9
+--------------
+
+.. image:: itc_bank_b9_final.png
+   :alt: B9's final bank: the data macros along the south edge, the tag column in the pocket at the west end, the cells in orange, the north and west pins in red
+
+The picture is B9's final DEF drawn by ``flow/image.py``.
+
+``signoff run signoff/itc_bank.toml -D build_dir=<a copy of B9's final files> -j 4``
+ran whole on B9's final database in 23 min (signoff 1.6d), without ``--record``; a
+run with ``--record`` followed to renew ``runs/signoff.csv``.
+
+::
+
+   SIGNOFF FAIL itc_bank (not signed off): 21 passed; failed: drc, lvs, record; open:
+   routing, ir, slack, clocks, electrical
+
+The run with ``--record`` that followed, after the two rows were removed, gave:
+
+::
+
+   SIGNOFF OPEN itc_bank (not signed off): 23 passed; open: routing, ir, slack, clocks,
+   electrical
+
+In the first run, drc and lvs failed only because nothing failed under their pending
+rows any more:
+**the bank's GDS is clean by the deck and by the trace** (B4: 10,373 V1.M2.EN.2 and
+1,482 M3.S.6 items, 19 shorts). The rows are gone. record failed on the figures that
+moved against R21's (cell area 3,878.1 against 3,959.1 um2, setup slack, wire length
+319,970 against 357,080 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - B4
+     - B9
+   * - routing (fresh check)
+     - 3,732 markers' worth: corner spacing, end-of-line and cut items at the tag ways
+     - 1 short: a wire into tag way 2's obstruction at its upper edge (16.765, 79.968)
+       um, where the ways stand 0.19 um apart
+   * - drc
+     - V1.M2.EN.2 10,373, M3.S.6 1,482 and more
+     - clean
+   * - lvs
+     - 19 shorts
+     - clean
+   * - slack
+     - output setup -1.3 ps (9 ports), hold -1.0 ps FF
+     - setup -14.7 ps at SS on 2 endpoints (``rst_n`` to the root gate's enable),
+       output setup -5.8 ps on 4 result ports; hold met
+   * - electrical
+     - 87 slew pins SS, 44 unbuffered inputs
+     - 132 slew pins SS (54 TT, 72 FF); every port buffered
+   * - clocks
+     - port skew 94.4 ps SS
+     - port skew 123.7 ps SS, 112.4 ps TT, 104.9 ps FF
+   * - ir
+     - 0.82% VDD, 0.85% VSS at tag way 0
+     - the same
+
+The ECO's router had reported 615 markers; the fresh check finds only the short that
+the route stage left. Why the router's own markers do not show in the fresh check
+was not traced. Next for the bank: the ways at least 0.21 um
+apart on the tracks, the result gate's branch (port skew and the result ports'
+setup), slew on the long nets of weak drivers, and the grid over the tag column (IR).

@@ -429,3 +429,39 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - as B1
      - not counted
      - `R25 <top_r25.rst>`_
+   * - B8
+     - 5f868a2 with trial changes, not committed: the ways 6.48 um apart, input buffers at the pins, 20% slew margin at global routing, gate moves at the tree stage
+     - itc_bank
+     - trial from the floorplan; stopped at global routing on a legalizer error (DPL-0036)
+     - -317.5 before repair, -335.2 after (global routing)
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not counted
+     - not counted
+     - `B8 and B9 <bank_b9.rst>`_
+   * - B9
+     - c2b991f (its stages' checksums match), the ECO tried three ways before the committed one
+     - itc_bank
+     - from the floorplan: tag ways on the M4 tracks, input port buffers; ECO with setup repair falling back to no buffering
+     - -14.4 / -15.1 (extracted, final); sign-off -14.7 setup, -5.8 output setup
+     - -42.3
+     - +4.6 (slow), +3.1 (fast); sign-off met
+     - 0 first, 1 after repair
+     - 2 router markers after 10 iterations; 615 after the ECO's routing; sign-off: 1 routing item, drc and lvs clean
+     - 19,729 (sign-off)
+     - 3,878.1 (sign-off)
+     - `B8 and B9 <bank_b9.rst>`_
+   * - R25, sign-off
+     - as R25
+     - itc_top
+     - ``signoff run`` on R25's final database and B3's bank views
+     - sign-off -123.7 / -123.7
+     - -324.1 on 9 endpoints
+     - -1.5 (FF); shift -6.5 (FF)
+     - as R25
+     - 61,731 fresh routing items (mostly dropped patches), drc 60,670
+     - 62,218 (placed, sign-off)
+     - 9,395.2 (sign-off)
+     - `R25's sign-off <top_signoff_r25.rst>`_

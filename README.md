@@ -12,16 +12,27 @@ full scan and an L-shaped outline that wraps the core's box-test unit.
 ![itc_top after detailed routing, the four banks and the predictor macros in blue, the top's cells in orange, port 0's E6 columns beside the notch's left edge and port 1's rows under its bottom edge (run R25, before the ECO and fill)](runs/itc_top_route.png)
 
 The design is **not signed off**. Both levels are built from the RTL by make. The bank's
-latest sign-off run (B4) gives SIGNOFF FAIL with 21 checks passed: its record check
-fails only on figures that moved against R21's, and routing, drc, lvs, slack,
-electrical, clocks and ir are open. Setup now misses by 1.3 ps at SS on 9 output ports
-and hold by 1.0 ps at FF on one endpoint (R21 missed setup by 107.6 ps), and 3,705 of
-its 3,732 router markers stand on the pin edges of three tag ways. The top's latest
-sign-off run is R22's (SIGNOFF FAIL, 20 checks passed). `make signoff` ran whole from a
-clean checkout in R23.
+latest sign-off run (B9, with `--record`) gives **SIGNOFF OPEN: 23 checks pass and
+only pending items fail**, and its GDS is **clean by the deck and by the trace** for
+the first time (a first run without `--record` failed drc and lvs only on their stale
+pending rows, since removed, and record on figures that moved against R21's). Routing has one short left at a tag way's edge; slack misses by 14.7 ps at SS on
+two endpoints and 5.8 ps on four result ports, hold is met; port skew (123.7 ps),
+slew (132 pins) and IR (0.82%) are open (record of B9). The tag ways' pins now stand
+on the M4 tracks, where three of the four had been 6 to 18 nm off, and the bank's router went
+from about 3,700 stalled markers to 2. The top's latest sign-off run is R25's (SIGNOFF
+FAIL, 21 checks passed, record of R25's sign-off): setup misses by 123.7 ps on 9 L2
+inputs and hold by 1.5 ps on one, port skew is 67.2 ps, IR 4.67%, and most of its
+routing items are router patches that the ECO's database had dropped (fixed since;
+its drc items are taken to be the same, not yet shown by a run). `make signoff` ran whole from a clean checkout in R23.
 
-Since then, and not yet through the top's sign-off:
+Since R22's sign-off:
 
+- Run R26 took R25's routed database through the committed ECO, which keeps the
+  router's patches and repairs setup without buffering where buffering stops. Its
+  router ended with 1 marker (R25's ECO: 235), and the final database misses setup by
+  9.9 ps at SS (TNS -65.6 ps) and hold by 1.2 ps at SS and 1.4 ps at FF (R25: -125.9,
+  -1.8 and -2.0); shift is met. Its sign-off had not finished when this was written
+  (record of R26).
 - Run R25 rebuilt the top with each port's result fields gathered along the bank row
   and the E6 registers set beside their pins before placement (the specification,
   Response arrangement). Global routing left no overflow before or after repair (R24:
@@ -31,8 +42,8 @@ Since then, and not yet through the top's sign-off:
   and -29.2 ps at FF (R24: -350.9, -93.7 and -89.2). After the ECO and its routing
   (235 markers), setup is -125.9 ps at SS on one L2 input path through two hold
   buffers, TNS -344.7 ps, and hold -1.8 ps at SS and -2.0 ps at FF, the same in its
-  final database; shift meets setup and hold. R25 stands on run B3's bank views and
-  has not been through sign-off (record of R25).
+  final database; shift meets setup and hold. R25 stands on run B3's bank views; its
+  sign-off is above (records of R25 and of its sign-off).
 - The ECO's detailed routing works on routed databases now. It had exploded in its
   first pass (R24, and B4 at first) because `extract_parasitics` in the same session stops the
   router from reading the existing wires; extraction now runs in a session of its
@@ -80,20 +91,21 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Bank clock tree at SS and FF, func and bist | setup and hold met | setup +13.8 ps, hold +13.7 ps (estimated, placement parasitics) | R16 |
 | Bank clock insertion, extracted | balanced | rt_clk 287.4 to 396.6 ps at SS, 164.5 to 240.8 ps at FF, 453 buffers | R16, `make clock_report` |
 | Bank global routing | no overflow | 0 gcells before and after repair (open before: 78 and 328 in R16, R19) | B1, B3 (record of the bank band) |
-| Bank detailed routing | no violation | 3,732 markers after 4 iterations and the ECO, 3,705 of them on the pin edges of tag ways 0 to 2 (open; 3,605 after 10 in B3, 4,463 after 4 in R16, R19) | B4 (record of R25), B3 |
-| Bank setup and hold, sign-off | met in every mode and corner | output setup -1.3 ps at SS on 9 of 811 ports, hold -1.0 ps at FF on one endpoint, every register-to-register path met (estimated, open; R21 -107.6 ps) | B4, `signoff run` |
-| Bank IR drop | 0.4% share | 0.82% VDD, 0.85% VSS (open) | R16, R19, `signoff run` |
-| Bank sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; record fails only on the figures that moved against R21's (setup slack, cell area, wire length), and routing, drc, lvs, slack, electrical, clocks and ir are open, each in `signoff/pending` (R21: SIGNOFF OPEN, 19 pass) | B4, `signoff run` without `--record` |
+| Bank detailed routing | no violation | 2 markers after 10 iterations; sign-off's fresh check on the final database: 1 short at tag way 2's upper edge (open; B4: 3,732 markers, 3,705 of them on the tag ways' off-track pin edges) | B9 (record of B9) |
+| Bank setup and hold, sign-off | met in every mode and corner | setup -14.7 ps at SS on 2 endpoints (`rst_n` to a clock gate's enable), output setup -5.8 ps at SS on 4 of 811 result ports; hold met (estimated, open; B4 -1.3 and -1.0 ps, R21 -107.6 ps) | B9, `signoff run` |
+| Bank IR drop | 0.4% share | 0.82% VDD, 0.85% VSS at tag way 0's supply pins, at most 0.60% elsewhere (open) | B9, `signoff run` |
+| Bank sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; drc and lvs clean; routing (1 short), ir, slack, clocks (port skew 123.7 ps) and electrical (132 slew pins) are open, each in `signoff/pending`; figures recorded in `runs/signoff.csv` (B4: SIGNOFF FAIL, 21 pass) | B9, `signoff run --record` (record of B9) |
 | Top clock tree, every mode at SS and FF | setup and hold met | setup -33.0 ps, hold +10.2 ps at SS and +10.0 ps at FF, 10,343 hold cells (estimated) | R22 |
 | Top global routing | no overflow | 0 gcells after 15 iterations and after repair (R24 1,237 and 1,405, R22 362 and 451) | R25 (record of R25) |
 | Top detailed routing | no violation | 1 marker after the router ran to its own end, 7 iterations in 73 min (open; R24 42,466 after the first pass) | R25 |
 | Top setup and hold after detailed routing | met in every mode and corner | setup -95.5 ps at SS (TNS -1,558) after the ECO's 2,947 SLVT swaps, -261.6 ps before; hold -110.8 ps at SS, -81.4 ps at FF (extracted, estimated, open; R21 -190.6, -147.8, -122.6) | R22 |
-| Top setup and hold, R25 | met in every mode and corner | final database, func and bist: setup -125.9 ps at SS (TNS -344.7), hold -1.8 ps at SS and -2.0 ps at FF; shift met (hold +6.2 and +2.0 ps); before the ECO -219.3 ps (TNS -34,203), -37.8 and -29.2 ps (extracted, estimated, open) | R25 (record of R25) |
+| Top setup and hold, R26 | met in every mode and corner | final database, func and bist: setup -9.9 ps at SS (TNS -65.6), hold -1.2 ps at SS and -1.4 ps at FF; shift met (hold +14.1 and +3.9 ps); 1 router marker after the ECO (extracted, estimated, open) | R26 (record of R26) |
+| Top setup and hold, R25 | met in every mode and corner | sign-off: setup -123.7 ps at SS on 9 endpoints, the L2 return inputs through the ECO's hold buffers; hold -1.5 ps at FF on one endpoint, shift hold -6.5 ps at FF on two; the flow's final report: setup -125.9 ps at SS (TNS -344.7), hold -1.8 ps at SS and -2.0 ps at FF; before the ECO -219.3 ps (TNS -34,203), -37.8 and -29.2 ps (extracted, estimated, open) | R25 (records of R25 and of its sign-off) |
 | Top setup and hold after the ECO, R24 | met in every mode and corner | setup -246.0 ps at SS (TNS -68,728) after 8,538 SLVT swaps; hold -93.7 ps at SS and -89.2 ps at FF before the ECO's 2,724 hold buffers, whose detailed routing stopped on pins without access points (DRT-1231) and was stopped (extracted, estimated, open) | R24 (record of R24) |
 | Top clock, routed against estimated | the tree's estimate holds | registers 4.5 to 188 ps later on global routes, 81.7 ps on average (probe, views of the bank's tree stage) | R19 record |
 | Top clock insertion, extracted | balanced | rt_clk 587.4 to 923.4 ps at SS, 424.1 to 638.0 ps at FF, 1,487 buffers; hclk 138.5 to 174.0 ps at SS (R21: rt_clk 586.1 to 996.7 ps) | R22, `make clock_report` |
 | Top GDS | the top with the four bank instances | streamed, 3,466,312 instances | R22, `make gds` |
-| Top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; crossings failed on a chain end named by the wrong bit in the list (10 of 10 with the list mended, `--only crossings`), and routing, ir, drc, lvs, slack, clocks, electrical and levels are open, each in `signoff/pending` | R22 (record of R22) |
+| Top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; record fails only on figures that moved against R22's; routing, ir, drc, lvs, slack, clocks, electrical and levels are open, each in `signoff/pending`. Routing and drc stand mostly on router patches that the ECO's database had lost (fixed since); 232 of the other 254 routing items and all shorts lie at the notch's inner corner (R22: 20 pass, crossings failed) | R25 (record of R25's sign-off) |
 | Top floorplan check, routed | every item | passes; SLVT 3,246 of 60,750 cells (5.3%) | R22, `scripts/check_top_floorplan.tcl` on the final database |
 | Scan shift of the routed top netlist | every chain shifts without a mismatch | 38 of 38 chains, 3,874 shift cycles | R19, R21, R22, `make scan_sim` |
 | Flat timing, both levels, extracted | met in every mode and corner | setup -137.5 ps at SS; hold -184.5 ps at SS, -128.7 ps at FF (open; R21: -103.0, -156.7, -115.2) | R22, `make flat_timing` |
@@ -101,7 +113,7 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Hit path, flat | every stage met at SS and FF | setup met in every segment; hold -74.7 ps at SS on E5 to E6 from u_bank2, -31.3 ps at FF on the lookup ports to E0 | R22 on R21, `make hit_path` |
 | Hand-off views | built and read back | 13 of 13 views read back, 6 bad files fail | R22 and R21 databases, `make handoff` (hand-off note) |
 | Top gate simulation and coverage, routed netlist | as in the limits | gatesim 22 of 22, coverage and mutants pass | R22, `signoff run` |
-| IR split | bank 0.4%, top 1.6%, sum at most 2% | not met: bank 0.82% VDD, 0.85% VSS (R21); top 8.35% VDD (58.5 mV at u_bank3) and 7.24% VSS (50.7 mV at u_bank1) fed under the bump pads (R22); own estimate on R24's routed database 21.0 mV VDD and 18.2 mV VSS against 11.2 mV, 36.5 mV with the same straps off the centre lines (estimate) | R21, R22, `signoff run`; R24, `scripts/ir_estimate.tcl`; the specification, Grid budget |
+| IR split | bank 0.4%, top 1.6%, sum at most 2% | not met: bank 0.82% VDD, 0.85% VSS (R21); top 3.58% VDD and 4.67% VSS at the predictor's first macro with R24's grid (R25's sign-off; R22 8.35% and 7.24%), fed under the bump pads; own estimate on R24's routed database 21.0 mV VDD and 18.2 mV VSS against 11.2 mV, 36.5 mV with the same straps off the centre lines (estimate) | R21, R22, `signoff run`; R24, `scripts/ir_estimate.tcl`; the specification, Grid budget |
 
 The four-state reset simulation in Icarus passes: no control output of the top is
 unknown after reset (`make reset_sim`). Both protocol models pass, and each catches
