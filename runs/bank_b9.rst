@@ -209,3 +209,15 @@ the route stage left. Why the router's own markers do not show in the fresh chec
 was not traced. Next for the bank: the ways at least 0.21 um
 apart on the tracks, the result gate's branch (port skew and the result ports'
 setup), slew on the long nets of weak drivers, and the grid over the tag column (IR).
+
+Trial B10
+---------
+
+B10 (branch ``b10trial``, not merged) set the ways 6.24 um apart, a multiple of the M4
+pitch, so that all four stand on the tracks with 0.24 um between them, and moved late
+clock gates at the tree stage (``balance_gates`` with 35 ps and 60 um, on estimated
+wires: 28 gates, the result gate onto a net at 125 ps). Its router ended with **0
+markers** in 10 iterations. Setup at global routing was -257.3 ps at SS and -167.3 ps
+after the ECO (TNS -442.4; B9: -15.1), its ECO router left 325 markers, and the final
+stage stopped on a repair buffer outside its region (DPL-0033). The 6.24 um pitch is
+the next floorplan; the gate move at the tree stage is not.

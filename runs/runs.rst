@@ -465,3 +465,15 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - 62,218 (placed, sign-off)
      - 9,395.2 (sign-off)
      - `R25's sign-off <top_signoff_r25.rst>`_
+   * - R26
+     - R25's routed database, ECO and final stages of 6c682d8's ECO script
+     - itc_top
+     - ECO keeping the router's patches, setup repair without buffering where buffering stopped, no electrical repair
+     - -9.9 / -9.9 (extracted, final); sign-off -10.4
+     - -65.6
+     - -1.2 (slow), -1.4 (fast); sign-off -1.7 (fast), shift -6.6
+     - as R25
+     - 1 router marker after the ECO; sign-off: 1 routing item, drc 10,358, 4 shorts
+     - 62,218 (placed, sign-off of R25)
+     - 9,386.3 (sign-off)
+     - `R26 <top_r26.rst>`_

@@ -19,11 +19,12 @@ pending rows, since removed, and record on figures that moved against R21's). Ro
 two endpoints and 5.8 ps on four result ports, hold is met; port skew (123.7 ps),
 slew (132 pins) and IR (0.82%) are open (record of B9). The tag ways' pins now stand
 on the M4 tracks, where three of the four had been 6 to 18 nm off, and the bank's router went
-from about 3,700 stalled markers to 2. The top's latest sign-off run is R25's (SIGNOFF
-FAIL, 21 checks passed, record of R25's sign-off): setup misses by 123.7 ps on 9 L2
-inputs and hold by 1.5 ps on one, port skew is 67.2 ps, IR 4.67%, and most of its
-routing items are router patches that the ECO's database had dropped (fixed since;
-its drc items are taken to be the same, not yet shown by a run). `make signoff` ran whole from a clean checkout in R23.
+from about 3,700 stalled markers to 2. The top's latest sign-off run is R26's (SIGNOFF
+FAIL, 21 checks passed, record of R26): with the ECO now keeping the router's patches,
+the fresh routing check finds 1 item (R25: 61,731), drc 10,358 items (R25: 60,670),
+lvs 4 shorts; setup misses by 10.4 ps at SS on 12 endpoints and hold by 1.7 ps (R25:
+123.7 and 1.5 ps), port skew is 66.0 ps, IR 4.66%, and 531 pins are over the slew
+limit. Record fails on figures that moved against R22's. `make signoff` ran whole from a clean checkout in R23.
 
 Since R22's sign-off:
 
@@ -31,8 +32,7 @@ Since R22's sign-off:
   router's patches and repairs setup without buffering where buffering stops. Its
   router ended with 1 marker (R25's ECO: 235), and the final database misses setup by
   9.9 ps at SS (TNS -65.6 ps) and hold by 1.2 ps at SS and 1.4 ps at FF (R25: -125.9,
-  -1.8 and -2.0); shift is met. Its sign-off had not finished when this was written
-  (record of R26).
+  -1.8 and -2.0); shift is met. Its sign-off is above (record of R26).
 - Run R25 rebuilt the top with each port's result fields gathered along the bank row
   and the E6 registers set beside their pins before placement (the specification,
   Response arrangement). Global routing left no overflow before or after repair (R24:
@@ -99,13 +99,13 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Top global routing | no overflow | 0 gcells after 15 iterations and after repair (R24 1,237 and 1,405, R22 362 and 451) | R25 (record of R25) |
 | Top detailed routing | no violation | 1 marker after the router ran to its own end, 7 iterations in 73 min (open; R24 42,466 after the first pass) | R25 |
 | Top setup and hold after detailed routing | met in every mode and corner | setup -95.5 ps at SS (TNS -1,558) after the ECO's 2,947 SLVT swaps, -261.6 ps before; hold -110.8 ps at SS, -81.4 ps at FF (extracted, estimated, open; R21 -190.6, -147.8, -122.6) | R22 |
-| Top setup and hold, R26 | met in every mode and corner | final database, func and bist: setup -9.9 ps at SS (TNS -65.6), hold -1.2 ps at SS and -1.4 ps at FF; shift met (hold +14.1 and +3.9 ps); 1 router marker after the ECO (extracted, estimated, open) | R26 (record of R26) |
+| Top setup and hold, R26 | met in every mode and corner | sign-off: setup -10.4 ps at SS on 12 endpoints, hold -1.4 ps at SS and -1.7 ps at FF, shift hold -6.6 ps at FF; the flow's final report: setup -9.9 ps at SS (TNS -65.6), hold -1.2 and -1.4 ps; 1 router marker after the ECO (extracted, estimated, open) | R26 (record of R26) |
 | Top setup and hold, R25 | met in every mode and corner | sign-off: setup -123.7 ps at SS on 9 endpoints, the L2 return inputs through the ECO's hold buffers; hold -1.5 ps at FF on one endpoint, shift hold -6.5 ps at FF on two; the flow's final report: setup -125.9 ps at SS (TNS -344.7), hold -1.8 ps at SS and -2.0 ps at FF; before the ECO -219.3 ps (TNS -34,203), -37.8 and -29.2 ps (extracted, estimated, open) | R25 (records of R25 and of its sign-off) |
 | Top setup and hold after the ECO, R24 | met in every mode and corner | setup -246.0 ps at SS (TNS -68,728) after 8,538 SLVT swaps; hold -93.7 ps at SS and -89.2 ps at FF before the ECO's 2,724 hold buffers, whose detailed routing stopped on pins without access points (DRT-1231) and was stopped (extracted, estimated, open) | R24 (record of R24) |
 | Top clock, routed against estimated | the tree's estimate holds | registers 4.5 to 188 ps later on global routes, 81.7 ps on average (probe, views of the bank's tree stage) | R19 record |
 | Top clock insertion, extracted | balanced | rt_clk 587.4 to 923.4 ps at SS, 424.1 to 638.0 ps at FF, 1,487 buffers; hclk 138.5 to 174.0 ps at SS (R21: rt_clk 586.1 to 996.7 ps) | R22, `make clock_report` |
 | Top GDS | the top with the four bank instances | streamed, 3,466,312 instances | R22, `make gds` |
-| Top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; record fails only on figures that moved against R22's; routing, ir, drc, lvs, slack, clocks, electrical and levels are open, each in `signoff/pending`. Routing and drc stand mostly on router patches that the ECO's database had lost (fixed since); 232 of the other 254 routing items and all shorts lie at the notch's inner corner (R22: 20 pass, crossings failed) | R25 (record of R25's sign-off) |
+| Top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; record fails only on figures that moved against R22's; routing (1 item), ir, drc, lvs (4 shorts), slack (setup -10.4 ps, hold -1.7 ps), clocks (port skew 66.0 ps), electrical (531 slew pins) and levels are open, each in `signoff/pending` (R25: the same checks open with 61,731 routing items, setup -123.7 ps) | R26 (record of R26), R25 (record of R25's sign-off) |
 | Top floorplan check, routed | every item | passes; SLVT 3,246 of 60,750 cells (5.3%) | R22, `scripts/check_top_floorplan.tcl` on the final database |
 | Scan shift of the routed top netlist | every chain shifts without a mismatch | 38 of 38 chains, 3,874 shift cycles | R19, R21, R22, `make scan_sim` |
 | Flat timing, both levels, extracted | met in every mode and corner | setup -137.5 ps at SS; hold -184.5 ps at SS, -128.7 ps at FF (open; R21: -103.0, -156.7, -115.2) | R22, `make flat_timing` |
