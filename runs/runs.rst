@@ -477,3 +477,15 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - 62,218 (placed, sign-off of R25)
      - 9,386.3 (sign-off)
      - `R26 <top_r26.rst>`_
+   * - B10
+     - 6c682d8 with trial changes (branch b10trial, not merged): ways 6.24 um apart, clock-gate moves at the tree stage
+     - itc_bank
+     - trial from the floorplan; the final stage stopped on DPL-0033 (a repair buffer outside its region)
+     - -167.3 / -167.3 (extracted, after the ECO); -257.3 at global routing
+     - -442.4
+     - +5.9 (slow), +1.3 (fast)
+     - not counted
+     - 0 router markers after 10 iterations; 325 after the ECO's routing
+     - not counted
+     - not counted
+     - `B8 and B9 <bank_b9.rst>`_

@@ -9,7 +9,7 @@ prefetch predictor, the AHB-Lite register port and the test controller. It is bu
 ASAP7 for `rt_clk` at 1.0 GHz at SS (0.63 V, 100 C), with 42 SRAMs behind BIST collars,
 full scan and an L-shaped outline that wraps the core's box-test unit.
 
-![itc_top after detailed routing, the four banks and the predictor macros in blue, the top's cells in orange, port 0's E6 columns beside the notch's left edge and port 1's rows under its bottom edge (run R25, before the ECO and fill)](runs/itc_top_route.png)
+![itc_top's final database, the four banks and the predictor macros in blue, the top's cells in orange, the notch at the upper right (run R26 at 7824e90, R25's routing through the committed ECO, drawn by flow/image.py)](runs/itc_top_route.png)
 
 The design is **not signed off**. Both levels are built from the RTL by make. The bank's
 latest sign-off run (B9, with `--record`) gives **SIGNOFF OPEN: 23 checks pass and
