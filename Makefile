@@ -31,7 +31,6 @@ SIGNAL_LAYERS := M2-M5
 CLOCK_LAYERS := M4-M5
 TIMING_REPAIR := 1
 LEVEL_DRT_END_ITER := 10
-LEVEL_ALLOW_OVERFLOW := 1
 else ifeq ($(LEVEL),itc_top)
 MACROS := fakeregfile_64x64
 OTHER_MACROS := $(BANK_MACROS)
@@ -43,21 +42,13 @@ SIGNAL_LAYERS := M2-M7
 CLOCK_LAYERS := M4-M7
 TIMING_REPAIR := 1
 LEVEL_DRT_END_ITER := 10
-LEVEL_ALLOW_OVERFLOW := 0
 else
 $(error LEVEL must be itc_bank or itc_top)
 endif
 # OVERFLOW GATE
-# Detailed routing starts only on a global route without overflow, unless
-# ALLOW_OVERFLOW is 1. The bank allows it: since its tag ways stand on the
-# M4 tracks (run B9), its global route after repair left one gcell 16 of 15
-# tracks full in the band above the macros, and the router ended with 2
-# markers in 10 iterations. ALLOW_OVERFLOW on the command line overrides the
-# level's setting; one from the environment is ignored, since a make for one
-# level exports its own to the makes that it calls.
-ifneq ($(origin ALLOW_OVERFLOW),command line)
-override ALLOW_OVERFLOW := $(LEVEL_ALLOW_OVERFLOW)
-endif
+# Detailed routing starts only on a global route without overflow, at both
+# levels. ALLOW_OVERFLOW=1 lets a trial go on past the gate.
+ALLOW_OVERFLOW ?= 0
 
 # DETAILED ROUTING LIMIT
 # Each level's detailed routing stops after a set number of iterations and

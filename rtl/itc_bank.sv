@@ -1,7 +1,7 @@
 // Bank partition of the instance cache.
 module itc_bank #(
   parameter int REPLAY_DEPTH = 24,
-  parameter int PENDING_DEPTH = 12,
+  parameter int PENDING_DEPTH = 16,
   localparam int PEND_BITS = $clog2(PENDING_DEPTH)
 ) (
   input  logic                 rt_clk,
@@ -91,10 +91,10 @@ module itc_bank #(
   logic [5:0]           plru_set;
   logic [3:0]           plru_blocked_a;
   logic [3:0]           plru_blocked_b;
-  logic [1:0]           plru_victim_a;
-  logic                 plru_none_a;
-  logic [1:0]           plru_victim_b;
-  logic                 plru_none_b;
+  logic [4:0][1:0]      plru_victim_a;
+  logic [4:0]           plru_none_a;
+  logic [4:0][1:0]      plru_victim_b;
+  logic [4:0]           plru_none_b;
   logic [3:0]           way_hit;
   logic                 sweep_valid;
   logic [5:0]           sweep_set;
@@ -428,6 +428,7 @@ module itc_bank #(
     .alloc_id       (e4_id),
     .alloc_way      (e4_way),
     .alloc_prefetch (e4_prefetch),
+    .touch_valid    (e4_touch),
     .fill_valid     (e2_fill1 | e2_fill2 | e2_cancel),
     .fill_named     (e2_fill1 | e2_fill2),
     .fill_free      (e2_fill2 | e2_cancel),

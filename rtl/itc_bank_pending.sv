@@ -1,6 +1,6 @@
 // Pending-fill table with its match, victim candidates and miss queue.
 module itc_bank_pending #(
-  parameter int DEPTH = 12,
+  parameter int DEPTH = 16,
   localparam int INDEX_BITS = $clog2(DEPTH)
 ) (
   input  logic                  clk,
@@ -28,6 +28,7 @@ module itc_bank_pending #(
   input  logic [23:0]           alloc_id,
   input  logic [1:0]            alloc_way,
   input  logic                  alloc_prefetch,
+  input  logic                  touch_valid,  // hit or allocation, at alloc_way
 
   // FILL AND CANCEL IN E2
   input  logic                  fill_valid,   // FILL1, FILL2 or CANCEL
@@ -41,10 +42,10 @@ module itc_bank_pending #(
   output logic [5:0]            plru_set,
   output logic [3:0]            plru_blocked_a,
   output logic [3:0]            plru_blocked_b,
-  input  logic [1:0]            plru_victim_a,
-  input  logic                  plru_none_a,
-  input  logic [1:0]            plru_victim_b,
-  input  logic                  plru_none_b,
+  input  logic [4:0][1:0]       plru_victim_a,
+  input  logic [4:0]            plru_none_a,
+  input  logic [4:0][1:0]       plru_victim_b,
+  input  logic [4:0]            plru_none_b,
 
   // MISS PORT
   output logic                  miss_valid,
@@ -162,10 +163,10 @@ module itc_bank_pending #(
   logic [INDEX_BITS-1:0] match_index_q;
   logic                  same_id_q;
   logic                  same_set_q;
-  logic [1:0]            victim_a_q;
-  logic                  none_a_q;
-  logic [1:0]            victim_b_q;
-  logic                  none_b_q;
+  logic [4:0][1:0]       victim_a_q;
+  logic [4:0]            none_a_q;
+  logic [4:0][1:0]       victim_b_q;
+  logic [4:0]            none_b_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,9 +175,9 @@ module itc_bank_pending #(
       same_id_q <= 1'b0;
       same_set_q <= 1'b0;
       victim_a_q <= '0;
-      none_a_q <= 1'b0;
+      none_a_q <= '0;
       victim_b_q <= '0;
-      none_b_q <= 1'b0;
+      none_b_q <= '0;
     end else begin
       match_q <= probe_valid & ((|table_hit) | inflight_hit);
       match_index_q <= inflight_hit ? alloc_index : table_index;
@@ -191,10 +192,13 @@ module itc_bank_pending #(
 
   // RESOLVE IN E3
   // A free in this cycle comes from the operation behind the probe and is forwarded to it.
+  logic [2:0] ahead_touch;
+
   assign ahead_blocks = same_set_q & alloc_valid;
-  assign ahead_victim = ahead_blocks ? victim_b_q : victim_a_q;
+  assign ahead_touch = (same_set_q & touch_valid) ? {1'b0, alloc_way} : 3'd4;
+  assign ahead_victim = ahead_blocks ? victim_b_q[ahead_touch] : victim_a_q[ahead_touch];
   assign victim = ahead_victim;
-  assign victim_none = ahead_blocks ? none_b_q : none_a_q;
+  assign victim_none = ahead_blocks ? none_b_q[ahead_touch] : none_a_q[ahead_touch];
   assign match = match_q | (same_id_q & alloc_valid);
   assign match_index = match_q ? match_index_q : alloc_index;
   assign match_freed = match_q & fill_valid & fill_free & (fill_index == match_index_q);

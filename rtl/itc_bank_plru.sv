@@ -1,26 +1,39 @@
 // Tree pseudo-LRU state per set and the victim choice over the ways open to allocation.
 module itc_bank_plru (
-  input  logic       clk,
-  input  logic       rst_n,
+  input  logic            clk,
+  input  logic            rst_n,
 
-  input  logic [5:0] read_set,
-  input  logic [3:0] blocked_a,
-  input  logic [3:0] blocked_b,
-  output logic [1:0] victim_a,
-  output logic       none_a,
-  output logic [1:0] victim_b,
-  output logic       none_b,
+  // Index w of the choices: after the operation one ahead touches way w; index 4: untouched
+  input  logic [5:0]      read_set,
+  input  logic [3:0]      blocked_a,
+  input  logic [3:0]      blocked_b,
+  output logic [4:0][1:0] victim_a,
+  output logic [4:0]      none_a,
+  output logic [4:0][1:0] victim_b,
+  output logic [4:0]      none_b,
 
-  input  logic       touch_valid,
-  input  logic [5:0] touch_set,
-  input  logic [1:0] touch_way
+  input  logic            touch_valid,
+  input  logic [5:0]      touch_set,
+  input  logic [1:0]      touch_way
 );
 
   // Bit 0 points at the pair to replace next, bits 1 and 2 at the way inside each pair
   logic [2:0] tree [64];
   logic [2:0] read_tree;
-  logic [2:0] choice_a;
-  logic [2:0] choice_b;
+  logic [2:0] seen_tree;
+  logic [2:0] choice_a [5];
+  logic [2:0] choice_b [5];
+
+  // TOUCH
+  function automatic logic [2:0] touched(input logic [2:0] bits, input logic [1:0] way);
+    touched = bits;
+    touched[0] = ~way[1];
+    if (way[1]) begin
+      touched[2] = ~way[0];
+    end else begin
+      touched[1] = ~way[0];
+    end
+  endfunction
 
   // VICTIM CHOICE
   function automatic logic [2:0] choose(input logic [2:0] bits, input logic [3:0] blocked);
@@ -39,13 +52,22 @@ module itc_bank_plru (
     choose = {~(low_open | high_open), go_high, go_high ? high_pick : low_pick};
   endfunction
 
+  // The touch leaving E4 is written at the next edge, after this read, so it is applied here.
   assign read_tree = tree[read_set];
-  assign choice_a = choose(read_tree, blocked_a);
-  assign choice_b = choose(read_tree, blocked_b);
-  assign victim_a = choice_a[1:0];
-  assign none_a = choice_a[2];
-  assign victim_b = choice_b[1:0];
-  assign none_b = choice_b[2];
+  assign seen_tree = (touch_valid && touch_set == read_set) ? touched(read_tree, touch_way) : read_tree;
+
+  // The operation one ahead touches its way in E4, when this probe chooses from these in E3.
+  for (genvar ahead_way = 0; ahead_way < 5; ahead_way++) begin : g_choice
+    logic [2:0] bits;
+
+    assign bits = ahead_way < 4 ? touched(seen_tree, 2'(ahead_way)) : seen_tree;
+    assign choice_a[ahead_way] = choose(bits, blocked_a);
+    assign choice_b[ahead_way] = choose(bits, blocked_b);
+    assign victim_a[ahead_way] = choice_a[ahead_way][1:0];
+    assign none_a[ahead_way] = choice_a[ahead_way][2];
+    assign victim_b[ahead_way] = choice_b[ahead_way][1:0];
+    assign none_b[ahead_way] = choice_b[ahead_way][2];
+  end
 
   // UPDATE
   for (genvar set = 0; set < 64; set++) begin : g_set
@@ -55,12 +77,7 @@ module itc_bank_plru (
       if (!rst_n) begin
         bits_q <= '0;
       end else if (touch_valid && touch_set == 6'(set)) begin
-        bits_q[0] <= ~touch_way[1];
-        if (touch_way[1]) begin
-          bits_q[2] <= ~touch_way[0];
-        end else begin
-          bits_q[1] <= ~touch_way[0];
-        end
+        bits_q <= touched(bits_q, touch_way);
       end
     end
 

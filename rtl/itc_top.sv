@@ -61,7 +61,7 @@ module itc_top (
 );
 
   localparam int RETRY_DEPTH = 8;
-  localparam int PEND_BITS = 4;   // pending index for the banks' 12 entries
+  localparam int PEND_BITS = 4;   // pending index for the banks' 16 entries
 
   // RESET
   // Every bank and the top leave reset on the same edge. The second-stage flops are kept as

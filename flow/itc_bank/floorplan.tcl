@@ -92,17 +92,17 @@ set row_top [expr {$margin + 84.0}]
 set tag_x [snap_up $margin $site_width]
 # Each way's lowest read pin lies on its bottom edge, so abutting ways broke
 # M4 spacing to the obstruction of the way below (run R14). The ways stand
-# one row pitch of 0.27 um apart, which leaves 0.21 um between them.
-set tag_pitch [snap_up [expr {$tag_height + 0.1}] 0.27]
+# 6.24 um apart, the least multiple of the M4 pitch (0.048 um) that leaves
+# 0.21 um between them, so that once the first way's pins are moved onto the
+# tracks every way's pins are on them.
+set tag_pitch [snap_up [expr {$tag_height + 0.21}] 0.048]
 set tag_low [expr {$row_top - 3 * $tag_pitch - $tag_height}]
 if {$tag_low < [[$record getBBox] yMax] / double($dbu) + 2 * $macro_halo} {
   error "the tag column does not fit above the record macro"
 }
-# The pins stand on the M4 pitch of 0.048 um from each way's own edge, and
-# the row pitch is no multiple of it, so ways 0 to 2 had their pins off the
-# M4 tracks, where the router left 3,705 of run B4's 3,732 markers. Each way
-# now moves by the least amount, under half a track, that puts its pins on
-# the tracks; the gaps between the ways become 0.19 to 0.24 um.
+# The pins stand on the M4 pitch of 0.048 um from each way's own edge. Each
+# way moves by the least amount, under half a track, that puts its pins on
+# the tracks.
 proc track_shift {inst} {
   set block [ord::get_db_block]
   foreach iterm [$inst getITerms] {
