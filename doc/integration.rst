@@ -312,7 +312,8 @@ Power-up asserts both, and either can then be asserted alone at any time.
 * ``rt_rst_n`` is asserted asynchronously into ``itc_reset_sync``, which releases two
   edges after the pin rises. Two register stages then carry it to the top and to each
   bank, so all five leave reset on the same edge. All other registers reset
-  synchronously, so ``rt_clk`` must run while ``rt_rst_n`` is low. The constraints
+  synchronously, so ``rt_clk`` must run while ``rt_rst_n`` is low, and it must stay
+  low for at least three ``rt_clk`` edges. The constraints
   bound the pin's path to the synchronizer at 500 ps and leave out removal.
 * ``hresetn`` is sampled by ``hclk`` and must be low for at least two ``hclk``
   cycles, released on an ``hclk`` edge. ``hclk`` must run while it is low. Traffic on

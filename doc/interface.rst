@@ -421,8 +421,8 @@ We assume the following of the partner, and the cache is sized for it:
   *c* + 1 at the earliest, and the partner uses it by cycle *c* + 2 whenever it has a
   sector waiting.
 * Round trip. A request accepted in cycle *q* is returned in cycle *q* + *T*. One
-  sector per cycle is sustained for *T* up to 28. A longer round trip is correct but
-  slower.
+  sector per cycle is sustained for *T* up to 28, with each lookup at a bank and set
+  drawn at random. A longer round trip is correct but slower.
 
 A return without a credit, or with an ID that has no request outstanding, is a
 protocol error. It is flagged by an assertion in simulation, and the cache's
@@ -441,7 +441,8 @@ ends within 32 ``hclk`` cycles of its address phase.
 
 All registers are 32 bits and word aligned. Byte and halfword writes act as word
 writes. Unmapped addresses read 0, ignore writes and answer OKAY. Writes to
-read-only registers are ignored, and write-only registers read 0 unless stated.
+read-only registers are ignored, and write-only registers read 0 unless stated. Bits
+that the table does not list read 0 and ignore writes.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -563,7 +564,7 @@ Counters are 32 bits and wrap. A counter read returns its value in the ``rt_clk`
 cycle in which the access is performed, and events within two cycles of a clear
 may or may not be counted, so the testbench compares counters with the ports quiet.
 CTRL and DESC_BASE act on operations that start after the write is performed. A
-miss in flight during a DESC_BASE write uses the old or the new base, and which is
+request on a lookup port starts when it leaves E0. A miss in flight during a DESC_BASE write uses the old or the new base, and which is
 free.
 
 Test pins and BIST
@@ -614,7 +615,10 @@ the release. A transfer that completes in cycles *f* to *f* + 2 is lost with the
 of the cache state, and no lookup accepted before the reset is answered after cycle
 *f*. The L2 partner is reset by the same ``rt_rst_n``, so it drops its outstanding
 requests and holds no credit. SRAM contents are kept, and the sweep then writes all
-tags invalid.
+tags invalid. ``rt_rst_n`` must stay low until cycle *f* + 3 at least, so that three
+``rt_clk`` edges sample it low. A shorter pulse could let a credit pulse that was due
+before the reset appear in cycle 0 after the release, and a partner that counts from
+its own release would then hold nine credits for an eight-sector return buffer.
 
 Let edge 0 be the first ``rt_clk`` edge at which ``rt_rst_n`` is sampled high.
 
@@ -655,9 +659,9 @@ by it, and nothing is performed twice or invented after the release.
 ``ahb_hreadyout`` is high, ``ahb_hresp`` is low and no access is taken. The registers
 and counters are in the rt domain and keep their values, and the lookup, swap and L2
 ports carry on unaffected. An access open when ``hresetn`` falls is performed at
-most once and never after the release. The first access after the release, even in
-the first cycle, is performed normally, with extra wait states while the two sides
-reconnect.
+most once and never after the release. The first access after the release, even one
+whose address phase is at the first ``hclk`` edge that samples ``hresetn`` high, is
+performed normally, with extra wait states while the two sides reconnect.
 
 Ordering
 ========
@@ -711,7 +715,9 @@ request follows it. The table gives the outcome at each point of a miss's life.
 The waiters in each row were accepted before cycle *s*, because a lookup accepted
 in cycle *s* or later reaches its bank only after the probe. A fetch taken by the
 sequencer in cycle *s* + 1 itself may or may not be dropped, and both outcomes give
-the new generation. CNT_DROPS counts the fetches marked.
+the new generation. CNT_DROPS counts the fetches marked. Each fetch counts once,
+however many swaps mark it, and a fetch whose fill 2 leaves at edge *s* + 1 is not
+marked.
 
 Fill and a lookup of its victim
 -------------------------------
@@ -774,13 +780,15 @@ it is the difference of their acceptance cycles.
      - normal
 
 At distance 0 the rule holds for any two requests that access the predictor, and it
-is counted in CNT_PRED_PORT_SKIPS. Requests on different macros never meet. When
+is counted in CNT_PRED_PORT_SKIPS. Only kinds 0 and 2 with training enabled, and kind
+1 with prefetch enabled, access the predictor. Requests on different macros never meet. When
 two earlier updates of one counter are at distances 1 and 2, the later update is
 read. A skipped request does nothing to the
 predictor. A skipped kind 0 is still looked up, a skipped kind 1 prefetches nothing.
 Prefetches wait in one 4-entry queue shared by both ports. A prefetch that finds it
 full is dropped and counted, and of two prefetches that meet one free entry in one
-cycle, port 0's is kept.
+cycle, port 0's is kept. A queued prefetch that reaches a bank whose pending table
+has filled in the meantime is dropped there, and counts in CNT_PREFETCHES only.
 
 AHB during each domain's reset
 ------------------------------
@@ -935,7 +943,7 @@ gates. All ports are on ``rt_clk``.
    * - ``full_pend``
      - out
      - 1
-     - all 12 pending entries are allocated
+     - all 16 pending entries are allocated
    * - ``busy``
      - out
      - 1
@@ -984,6 +992,9 @@ Rules for the top
 * While ``full_replay[p]`` is high, no LOOKUP of port *p* (new or retried). While
   ``full_pend`` is high, no LOOKUP or PREFETCH.
 * REPLAY only for a port whose ``replay_valid`` bit is high.
+* The top may act on ``full_replay``, ``full_pend`` and ``replay_valid`` as they were
+  two cycles earlier. A LOOKUP that then finds no room is BOUNCED, a PREFETCH is
+  dropped, and a REPLAY that finds no ready entry is a bubble.
 
 Timing
 ------
@@ -1008,7 +1019,7 @@ Operations
    * - LOOKUP
      - hit: data. Miss: join a matching pending entry, else allocate a pending entry
        and a victim way and send a miss. Either way the lookup is queued. With no
-       room: bounced.
+       room: bounced, and nothing is allocated.
      - HIT, QUEUED or BOUNCED
    * - REPLAY
      - issues the oldest ready entry of ``cmd_port`` and looks it up like a LOOKUP, in
@@ -1042,13 +1053,20 @@ is full. A tag compare that hits in more than one way is an assertion failure.
 * Replay entries. An entry waits on its pending entry, is made ready by its FILL2 or
   CANCEL, and is issued by a REPLAY. An ack with ``ack_delivered`` high frees it, and
   one with it low makes it ready again in place, keeping its age. A replay that is
-  queued again is linked in place and waits again.
+  queued again is linked in place and waits again. A REPLAY sees an entry that a
+  FILL2, CANCEL or ack made ready in an earlier cycle. An entry that a LOOKUP or
+  REPLAY presented in cycle *c* writes ready is issued by a REPLAY presented in cycle
+  *c* + 4 or later, and may be passed over before.
 * Flags. ``full_replay[p]`` is registered and high when, after the edge, port *p*
   holds more than its share less 4 entries or the queue holds more than
   REPLAY_DEPTH - 4. The margin of 4 covers the lookups already between the top's E1
   register and E4 when the top sees the flag. ``full_pend`` is registered and high
-  when all 12 pending entries are allocated after the edge. ``replay_valid[p]`` is
-  registered, and a REPLAY that finds no ready entry is a bubble.
+  when all 16 pending entries are allocated after the edge. ``replay_valid[p]`` is
+  registered, and a REPLAY that finds no ready entry is a bubble. A pending or
+  replay entry that a command presented in cycle *c* adds counts from edge *c* + 3,
+  the edge that registers its result. A FILL2 or CANCEL presented in cycle *c* frees
+  its pending entry at edge *c* + 1, and an ack given in cycle *a* frees its replay
+  entry at edge *a* + 1.
 * Misses leave in allocation order, at most one per pending entry.
 * Victim. Each set has three pseudo-LRU bits, cleared by ``rst_n`` and kept through
   BIST. Bit 0 names the pair to replace next (0 ways 0 and 1, 1 ways 2 and 3), bit 1
@@ -1059,7 +1077,8 @@ is full. A tag compare that hits in more than one way is an assertion failure.
   it: bit 0 becomes NOT w[1], and the bit of w's pair becomes NOT w[0]. Allocations
   still in the pipeline count as pending.
 * Tag sweep. ``busy`` is high during reset and BIST, and for the 64 cycles after
-  ``rst_n`` rises and after each BIST run in which every tag word is written zero.
+  ``rst_n`` rises and after each BIST run in which every tag word is written zero. Counting
+  edge 0 as the first edge that samples ``rst_n`` high, ``busy`` is low from cycle 64.
 
 Testbench figures
 =================
@@ -1076,11 +1095,13 @@ The testbench checks these figures, and the sign-off goals hold the first two.
      - at least 1,990 lookups per 1,000 cycles on hits spread over the banks, with
        every uncontended hit at exactly 7 cycles
    * - ``test=fill_stream``
-     - at least 950 returned sectors per 1,000 cycles with every lookup missing and
-       *T* at most 28
+     - at least 950 returned sectors per 1,000 cycles with every lookup missing, each
+       lookup at a bank and set drawn at random, and *T* at most 28
    * - ``test=hot_bank``
      - every lookup answered within 1,000 cycles of its acceptance, with all lookups
-       to one bank, *T* at most 28 and both response ports always ready
+       to one bank at random sets, *T* at most 28 and both response ports always
+       ready. Lookups that crowd one set with more instances than its four ways are
+       all answered, with no bound stated.
    * - ``test=port_hold``
      - with one port's ``lkpN_rsp_ready`` held low, the other port keeps at least 990
        responses per 1,000 cycles on hits
