@@ -63,7 +63,7 @@
   "plusargs": [
    "+test=workload",
    "+test=fill_stream",
-   "+test=replay",
+   "+test=replay,victim",
    "+test=hot_bank",
    "+test=rsp_stalls",
    "+test=port_hold",

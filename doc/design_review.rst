@@ -9,7 +9,8 @@ specification (the design specification and the interface specification) and the
 test or run that covers it. Rows R-1 to R-6 come from a second reading of the plan, R-7 from the bank's routing,
 and R-8 to R-10 from a reading of two changes made for the top's sign-off misses of
 run R22 (the E6 clock gates and the top's supply grid). R-11 comes from a fresh
-reading of the response chain and the E6 placement before run R25. Every finding was
+reading of the response chain and the E6 placement before run R25. R-12 and R-13 come
+from cases worked at the ports against the interface specification. Every finding was
 fixed, except R-6, which the design already handled, and R-9 and R-11, whose fixes
 are open.
 The results of the covering runs are kept in the run records and in the note
@@ -146,18 +147,20 @@ Protocol models.
        8 entries per bank gave 905 sectors per 1,000 cycles at a 24-cycle round
        trip.
      - high
-     - 12 pending entries per bank, from the entry's counted lifetime. The 32
-       in-flight entries match the 5-bit ``l2_req_id``, so the full rate is stated
-       for a round trip of up to 28 cycles, and a longer one is slower.
-     - ``test=fill_stream`` (1,000 at 24 cycles)
+     - Pending entries per bank from the entry's counted lifetime, now 16 (see
+       R-13). The 32 in-flight entries match the 5-bit ``l2_req_id``, so the full
+       rate is stated for a round trip of up to 28 cycles, and a longer one is
+       slower.
+     - ``test=fill_stream``
    * - R-6
-     - A one-cycle ``rt_rst_n`` pulse while a performed AHB write still holds its
-       request could let the rt side perform it again after the release.
+     - An ``rt_rst_n`` pulse of the shortest allowed width, three edges, while a
+       performed AHB write still holds its request could let the rt side perform it
+       again after the release.
      - high
      - None needed. After a reset the rt side raises ``rt_up`` only once the
        request has been seen low for 16 cycles, and the AHB side ends the access
        when ``rt_up`` falls, so the held request is never performed again.
-     - ``test=resets`` with a one-cycle reset during a BIST control write
+     - ``test=resets`` with a three-edge reset during a BIST control write
    * - R-7
      - With the tag macros in the middle of the bank's band, M1 to M4 are blocked
        across about half of the band's height there, and below the data row top no
@@ -224,3 +227,23 @@ Protocol models.
        last expect stage beside each bank if routed timing needs it, and notch_left
        at 80% of the pin-box count against the 70% goal.
      - ``make response_equiv``, bench (every run), ``make cut_table`` on R25
+   * - R-12
+     - Fill a set with A, B, C and D (ways 0, 2, 1 and 3, bits 000), then a hit on
+       A and, one or two cycles later, a miss E of that set. The probe of E reads
+       the set's bits in E2, before the touch of A (registered at E4) is written,
+       so E evicts A, the line just hit. An allocation one or two slots after
+       another in the same set takes the wrong way too.
+     - medium
+     - The touch leaving E4 is applied to the bits as the probe reads them, and
+       the probe registers one choice for each way that the operation one ahead
+       may touch, picked in E3 by that operation's touch.
+     - ``test=replay,victim``
+   * - R-13
+     - Both ports present a new miss in every cycle, each at a random bank and set,
+       with T = 28. A port whose oldest lookup waits on a bank with a full pending
+       table sends nothing to the other banks, and with 12 entries a table is full
+       often enough to stall both ports: 933.7 to 942.5 sectors per 1,000 cycles.
+     - high
+     - ``PENDING_DEPTH`` 16, the largest that the 4-bit pending index allows:
+       976.9 to 981.1 (the specification, Miss sequencer).
+     - ``test=fill_stream``

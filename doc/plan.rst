@@ -181,7 +181,7 @@ the data write.
 Pending table
 -------------
 
-``PENDING_DEPTH`` pending entries (12) hold the misses of a bank, each with its
+``PENDING_DEPTH`` pending entries (16) hold the misses of a bank, each with its
 instance ID and victim way. The size is derived under Miss sequencer. On a miss the bank takes the lowest free entry and a victim (tree pseudo-LRU over
 the ways without a pending fill, encoded as in the interface specification, Bank
 ports), queues the lookup
@@ -371,41 +371,37 @@ cycles on average, 3.3 more than counted because misses wait for the sequencer's
 round robin and descriptor requests for the request port, and the tables held 7.05
 of 8 entries on average. That gave 905 sectors per 1,000 cycles.
 
-Lookups reach the banks unevenly, and a port whose oldest lookup waits on a full bank
-sends nothing to the others, so we take a third over the count at T = 28 and set
-``PENDING_DEPTH`` to 12. The four banks then hold 48 misses for the 32 in-flight
-entries, and misses wait in the banks' miss queues once the request port is busy in
-every cycle. The pending index on the bank ports is 4 bits, so ``PENDING_DEPTH`` can
-be set from 9 to 16 without a port change. We ran ``test=fill_stream`` on a copy of
-the testbench with the round trip changed and the depth set at build time:
+Lookups reach the banks unevenly. Traversal's instance IDs put each miss at a bank
+and set that are in effect random, and each port's ingress is in order, so a port
+whose oldest lookup waits on a bank with a full pending table sends nothing to the
+other banks. On random banks some bank's table is full often enough to stall both
+ports, and the request port then idles although IDs are free. We therefore size the
+table on random banks and set ``PENDING_DEPTH`` to 16. The four banks then hold 64
+misses for the 32 in-flight entries, and misses wait in the banks' miss queues once
+the request port is busy in every cycle. The pending index on the bank ports is 4
+bits, so 16 is the largest depth without a port change. We ran ``test=fill_stream``
+(T = 28, each lookup at a bank and set drawn at random) on copies of the RTL with the
+depth changed, at seeds 1 to 4:
 
-.. list-table:: Returned sectors per 1,000 cycles in test=fill_stream
+.. list-table:: Returned sectors per 1,000 cycles in test=fill_stream, T = 28
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 30 70
 
    * - ``PENDING_DEPTH``
-     - T = 24
-     - T = 28
-     - T = 30
-   * - 8
-     - 905.0
-     - 814.7
-     -
-   * - 10
-     - 999.3
-     - 984.0
-     - 933.7
+     - Seeds 1 to 4
    * - 12
-     - 1,000.0
-     - 998.0
-     - 931.7
+     - 942.5, 941.2, 933.7, 939.7
+   * - 14
+     - 969.3, 968.8, 964.1, 965.7
    * - 16
-     - 1,000.0
-     - 997.7
-     - 941.3
+     - 981.1, 977.7, 976.9, 977.6
 
-Above T = 28 every depth falls alike, because the 32 in-flight entries are the limit,
-as counted above.
+At 12 entries the tables held 12.0 misses per bank on average in the measured window,
+so the table was full for most of it. The same stream with each port walking round
+the four banks in turn gives 1,000 at 12 entries, which is why a balanced count
+understates the depth.
+
+Above T = 28 the 32 in-flight entries are the limit at any depth, as counted above.
 
 Swaps and generations
 ---------------------
@@ -429,7 +425,7 @@ register.
 
 A CANCEL frees the bank's pending entry and wakes its waiters, which replay, miss and
 fetch the new descriptor. Fills have the first priority, and lookups rank below the
-probe, so a probe waits at most for the two fills of each of its bank's 12 pending
+probe, so a probe waits at most for the two fills of each of its bank's 16 pending
 entries.
 
 Prefetch predictor
@@ -1520,7 +1516,7 @@ first synthesis of the bank gave 14,972 cells at ``REPLAY_DEPTH`` 16 and 18,656 
 24, the top of its range, so the depth is 24 (run R02 in the run records). Raising
 ``PENDING_DEPTH`` from 8 to 12 for the return rate (see Miss sequencer) brought the
 bank to 20,221 cells at synthesis and 20,950 placed (run R04), so the bank is
-planned at 21,000. The top's first synthesis gave about 40,000 cells with
+planned at 21,000. At 16 entries it has 21,953 cells at synthesis (run B11). The top's first synthesis gave about 40,000 cells with
 the banks as black boxes. Two things account for the difference. Every ASAP7 flop
 that can be scanned has only an inverted output, so each of the top's 11,500 flops
 comes with an inverter, and the miss sequencer alone is about 20,700 cells (its
@@ -1560,6 +1556,20 @@ specification and the interface specification. The testbench runs are ``test=wor
 ``test=port_hold``, ``test=swaps``, ``test=predictor``, ``test=resets``, ``test=ahb``,
 ``test=bist`` and ``test=bank_ports``. Their figures are in the interface specification,
 Testbench figures, and the design review maps each review finding to its run.
+
+Sign-off allows twelve runs, so one run can chain tests, each after the first from a
+reset of ``rt_rst_n``. The replay run is ``test=replay,victim``. In ``test=victim``
+each case fills a fresh set with four instances, which take ways 0, 2, 1 and 3 and
+leave the bits at 000. A hit and a miss, or two misses, of that set are then accepted
+on the two ports one or two cycles apart, and later lookups show which way the second
+took. The victim must follow the touch of the operation ahead, as the interface
+specification, Bank ports, gives it.
+
+In ``test=fill_stream`` both ports present a new instance in every cycle, at a bank
+and set drawn from a hash of ``+seed`` (1 unless given) and a count, with a round
+trip of 28 cycles. Sectors are counted over 24,000 cycles after a start of 2,500.
+Consecutive IDs would send the misses round the banks in turn and hide the uneven
+load of real traffic.
 
 In ``test=bank_ports`` a second ``itc_bank`` stands in the testbench beside the top,
 outside ``dut``, and is driven at its own ports as the interface specification, Bank

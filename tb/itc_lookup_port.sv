@@ -16,6 +16,7 @@ module itc_lookup_port #(
 
   stream_t stream = IDLE;
   bit      rotate = 0;                  // pick hits from bank (cycle + 2 * PORT) mod 4
+  bit      scatter = 0;                 // FRESH: new instances at a drawn bank and set
   int      fresh_percent = 0;           // MIXED: kind-0 lookups of new instances
   int      repeat_percent = 0;          // MIXED: kind-0 lookups of recent new instances
   int      kind_percent = 0;            // MIXED: kinds 1 to 3
@@ -67,7 +68,7 @@ module itc_lookup_port #(
     int       bank = rotate ? int'((cycle + 1 + 2 * PORT) % 4) : $urandom_range(3);
     case (stream)
       HITS: request.id = pool_pick(bank);
-      FRESH: request.id = fresh_id();
+      FRESH: request.id = fresh_id(scatter);
       default: begin
         if (choice < kind_percent) begin
           request.kind = 2'($urandom_range(3, 1));

@@ -645,9 +645,13 @@ package itc_ref_model;
   bit [23:0] pool[4][$];                // instances cached by the warm-up, per bank
   bit [23:0] recent[$];                 // fresh instances looked up lately
   int        fresh_next = 0;
+  int        scatter_seed = 1;          // +seed=N
 
-  function automatic bit [23:0] fresh_id();
-    bit [23:0] id = 24'h40_0000 + 24'(fresh_next);
+  // A scattered ID takes its bank and set from a hash of the seed and the count, so runs repeat.
+  // Its tag has bit 15 set, which keeps it apart from the consecutive IDs.
+  function automatic bit [23:0] fresh_id(bit scatter = 0);
+    bit [63:0] draw = mix({16'h0074, 16'(scatter_seed), 32'(fresh_next)});
+    bit [23:0] id = scatter ? {1'b1, 15'(fresh_next), draw[7:0]} : 24'h40_0000 + 24'(fresh_next);
     fresh_next++;
     recent.push_back(id);
     if (recent.size() > 16)
@@ -656,6 +660,7 @@ package itc_ref_model;
   endfunction
 
   function automatic void model_init();
+    void'($value$plusargs("seed=%d", scatter_seed));
     foreach (ring_edge[index])
       ring_edge[index] = -1;
     counters_clear();

@@ -143,7 +143,8 @@ module itc_tb;
 
   // MONITORS
 
-  longint watchdog = 60000;
+  longint watchdog = 60000;             // cycles of the current test
+  longint test_start = 0;
   longint reset_low = 0;
   longint fall_edge = -100;             // first edge that sampled rt_rst_n low in the latest reset
   longint last_accept = -1;
@@ -151,8 +152,8 @@ module itc_tb;
   logic   bist_done_seen = 0;
 
   always @(posedge rt_clk) begin
-    if (cycle > watchdog) begin
-      $display("BENCH FAIL watchdog: the run passed %0d cycles", watchdog);
+    if (cycle - test_start > watchdog) begin
+      $display("BENCH FAIL watchdog: the test passed %0d cycles", watchdog);
       $finish;
     end
     // The reset acts three edges after rt_rst_n is first seen low, however short the pulse.
@@ -412,21 +413,27 @@ module itc_tb;
 
   // FILL STREAM
 
-  localparam longint FILL_WINDOW = 3000;
+  localparam longint FILL_START = 2500;
+  localparam longint FILL_WINDOW = 24000;
+  localparam int     FILL_ROUND_TRIP = 28;
 
+  // Both ports present a new instance in every cycle, at a bank and set drawn for each, so that the
+  // banks fill unevenly. Consecutive IDs would walk round the banks and hide that.
   task automatic test_fill_stream();
     longint first;
     longint returned;
     longint answers;
     longint waited;
-    watchdog = 12000;
-    u_l2.latency_min = 24;
-    u_l2.latency_max = 24;
+    watchdog = 40000;
+    u_l2.latency_min = FILL_ROUND_TRIP;
+    u_l2.latency_max = FILL_ROUND_TRIP;
     start_up();
     counters_reset();
+    u_port0.scatter = 1;
+    u_port1.scatter = 1;
     u_port0.stream = FRESH;
     u_port1.stream = FRESH;
-    cycles(600);
+    cycles(FILL_START);
     first = counted[CNT_SECTORS];
     answers = counted[CNT_RESPONSES];
     waited = latency_sum;
@@ -435,13 +442,16 @@ module itc_tb;
     returned = counted[CNT_SECTORS] - first;
     answers = counted[CNT_RESPONSES] - answers;
     waited = latency_sum - waited;
-    $display("L2 sectors returned in the %0d-cycle window %0d, round trip 24 cycles", FILL_WINDOW, returned);
+    $display("L2 sectors returned in the %0d-cycle window %0d, round trip %0d cycles", FILL_WINDOW, returned,
+             FILL_ROUND_TRIP);
     $display("window averages: %0.1f L2 requests out, %0.1f credits held, request presented in %0.1f%% of cycles",
              u_l2.sum_in_flight * 1.0 / FILL_WINDOW, u_l2.sum_credits * 1.0 / FILL_WINDOW,
              u_l2.request_cycles * 100.0 / FILL_WINDOW);
     $display("window averages: %0.3f misses answered per cycle, %0.1f cycles per miss, %0.1f misses open per bank",
              answers * 1.0 / FILL_WINDOW, waited * 1.0 / answers, waited * 0.25 / FILL_WINDOW);
     drain();
+    u_port0.scatter = 0;
+    u_port1.scatter = 0;
     $display("FIGURE return_sectors_per_kcycle %0.1f", returned * 1000.0 / FILL_WINDOW);
     if (returned * 1000 < 950 * FILL_WINDOW)
       fail($sformatf("%0d sectors in %0d cycles, below 950 per 1000", returned, FILL_WINDOW));
@@ -595,6 +605,104 @@ module itc_tb;
     drain();
     plru_expect(4, sets, 2, "E, the partner of G's pending way");
     plru_expect(5, sets, 2, "F, the victim of G");
+  endtask
+
+  // VICTIM AFTER NEAR TOUCHES
+
+  // Each case has a set of its own, fresh from reset, in which A to D fill ways 0, 2, 1 and 3 and leave
+  // the bits at 000. Two lookups of the set are then accepted on the two ports one or two cycles apart,
+  // so the bank takes them one or two slots apart, and the victim of the second must follow the touch
+  // of the first. A hit on A points the bits at B's way, and so does E's allocation of A's way.
+  int victim_ports[] = '{0, 0, 1, 0, 1};
+  bit victim_hits[] = '{1, 1, 1, 0, 0};
+  int victim_gaps[] = '{1, 2, 1, 1, 2};
+
+  function automatic bit [23:0] victim_id(int letter, int number);
+    return make_id(number % 4, 8 * number + 3, 16'h3100 + letter);
+  endfunction
+
+  function automatic string victim_name(int letter);
+    string letters = "ABCDEF";
+    return letters.substr(letter, letter);
+  endfunction
+
+  // fetches of A to F once both lookups are filled and every instance has been looked up again
+  function automatic int victim_fetches(int letter, bit hit);
+    if (letter == 1 || letter == 0 && !hit)
+      return 2;
+    return letter == 5 && hit ? 0 : 1;
+  endfunction
+
+  function automatic string victim_case(int number);
+    string first = "a miss of E";
+    string second = "F";
+    string distance = "two cycles";
+    if (victim_hits[number]) begin
+      first = "a hit on A";
+      second = "E";
+    end
+    if (victim_gaps[number] == 1)
+      distance = "one cycle";
+    return $sformatf("%s %s after %s on port %0d", second, distance, first, victim_ports[number]);
+  endfunction
+
+  task automatic victim_pair(int number);
+    int        port = victim_ports[number];
+    int        gap = victim_gaps[number];
+    bit [23:0] first = victim_id(victim_hits[number] ? 0 : 4, number);
+    bit [23:0] second = victim_id(victim_hits[number] ? 4 : 5, number);
+    lookup_on(port, first);
+    cycles(gap);
+    lookup_on(1 - port, second);
+    drain();
+    if (delivered_lookup[int'(second)] - delivered_lookup[int'(first)] != gap)
+      fail($sformatf("%s: the lookups were accepted %0d cycles apart", victim_case(number),
+                     delivered_lookup[int'(second)] - delivered_lookup[int'(first)]));
+  endtask
+
+  task automatic test_victim();
+    bit [23:0] group[$];
+    string     what;
+    watchdog = 20000;
+    u_l2.latency_min = 20;
+    u_l2.latency_max = 20;
+    start_up();
+
+    // A to D, one fill at a time
+    for (int letter = 0; letter < 4; letter++) begin
+      group.delete();
+      foreach (victim_gaps[number])
+        group.push_back(victim_id(letter, number));
+      push_alternating(group, letter);
+      drain();
+      foreach (group[index])
+        expect_fetches(group[index], 1, "instances A to D in an untouched set");
+    end
+
+    // lookups one or two slots apart
+    foreach (victim_gaps[number])
+      victim_pair(number);
+
+    // The instances that must still be cached are looked up before the evicted ones, whose refills
+    // could evict them.
+    for (int count = 1; count <= 2; count++) begin
+      group.delete();
+      foreach (victim_gaps[number])
+        for (int letter = 0; letter < 6; letter++)
+          if (victim_fetches(letter, victim_hits[number]) == count)
+            group.push_back(victim_id(letter, number));
+      push_alternating(group);
+      drain();
+      foreach (victim_gaps[number])
+        for (int letter = 0; letter < 6; letter++)
+          if (victim_fetches(letter, victim_hits[number]) == count) begin
+            what = $sformatf("%s, then %s", victim_case(number), victim_name(letter));
+            expect_fetches(victim_id(letter, number), count, what);
+          end
+    end
+
+    warm_pool(1, 16);
+    timed_burst();
   endtask
 
   // Both ports' lookups of six instances fill the bank's replay queue to its limit while L2 holds its
@@ -1403,9 +1511,9 @@ module itc_tb;
   endtask
 
   // The front end raises its request at the edge at which the data phase is seen stretched, and the rt
-  // side performs the write three rt_clk edges later. The pulse falls just after that edge, long before
-  // the acknowledge has come back and the request has fallen. Whatever the outcome, the write must be
-  // undone and never performed again.
+  // side performs the write three rt_clk edges later. The pulse falls just after that edge and is the
+  // shortest allowed, three edges, so it ends long before the acknowledge has come back and the request
+  // has fallen. Whatever the outcome, the write must be undone and never performed again.
   task automatic pulse_in_write(bit [11:0] address, bit [31:0] data);
     ahb_result_t result;
     int          open;
@@ -1417,7 +1525,8 @@ module itc_tb;
     cycles(3);
     #0.3ns;
     rt_rst_n = 0;
-    @(posedge rt_clk);
+    repeat (3)
+      @(posedge rt_clk);
     #0.25ns;
     rt_rst_n = 1;
     first = u_ahb.post(0, address == REG_BIST_CTRL ? REG_BIST_STATUS : address, 0);
@@ -2122,14 +2231,7 @@ module itc_tb;
     timed_burst();
   endtask
 
-  initial begin
-    string test = "workload";
-    model_init();
-    void'($value$plusargs("test=%s", test));
-    repeat (12) @(posedge rt_clk);
-    @(negedge rt_clk);
-    hresetn = 1;
-    rt_rst_n = 1;
+  task automatic run_test(string test);
     case (test)
       "workload":    test_workload();
       "fill_stream": test_fill_stream();
@@ -2143,9 +2245,53 @@ module itc_tb;
       "ahb":         test_ahb();
       "bist":        test_bist();
       "bank_ports":  test_bank_ports();
+      "victim":      test_victim();
       "bist_faults": test_bist_faults();
       default:       fail($sformatf("unknown test %s", test));
     endcase
+  endtask
+
+  typedef string names_t[$];
+
+  function automatic names_t test_names(string text);
+    names_t names;
+    int     from = 0;
+    for (int index = 0; index <= text.len(); index++)
+      if (index == text.len() || text[index] == ",") begin
+        names.push_back(text.substr(from, index - 1));
+        from = index + 1;
+      end
+    return names;
+  endfunction
+
+  // between chained tests, which also clears the victim bits and sweeps the tags
+  task automatic cache_reset();
+    drain();
+    #0.3ns;
+    rt_rst_n = 0;
+    cycles(10);
+    @(posedge rt_clk);
+    #0.25ns;
+    rt_rst_n = 1;
+    test_start = cycle;
+  endtask
+
+  // A run may chain tests, as in +test=replay,victim, and each after the first starts from rt_rst_n.
+  initial begin
+    string  test = "workload";
+    names_t tests;
+    model_init();
+    void'($value$plusargs("test=%s", test));
+    tests = test_names(test);
+    repeat (12) @(posedge rt_clk);
+    @(negedge rt_clk);
+    hresetn = 1;
+    rt_rst_n = 1;
+    foreach (tests[index]) begin
+      if (index > 0)
+        cache_reset();
+      run_test(tests[index]);
+    end
     if (bist_fail !== 0)
       fail("bist_fail is high");
     if (hits_timed == 0)
