@@ -17,7 +17,8 @@ DRT_END_ITER_ARG := $(DRT_END_ITER)
 # resolves every module in rtl/, so the bank's macros come as black boxes too.
 # From the floorplan on, the top places the hardened bank by its abstract and
 # times it by its Liberty, both from the bank's own build folder. The top
-# draws its own outline, so it has no utilization target.
+# draws its own outline, so it has no utilization target. The bank's outline
+# is also held to the die area goal of its sign-off limits.
 BANK_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x28
 BLOCK_DIR ?= build
 ifeq ($(LEVEL),itc_bank)
@@ -27,6 +28,7 @@ BLACKBOXES :=
 BLOCKS :=
 KEEP_NETS :=
 CORE_UTILIZATION := 53
+DIE_AREA_LIMIT := 22400
 SIGNAL_LAYERS := M2-M5
 CLOCK_LAYERS := M4-M5
 TIMING_REPAIR := 1
@@ -38,6 +40,7 @@ BLACKBOXES := itc_bank
 BLOCKS := itc_bank
 KEEP_NETS := bist_active
 CORE_UTILIZATION :=
+DIE_AREA_LIMIT :=
 SIGNAL_LAYERS := M2-M7
 CLOCK_LAYERS := M4-M7
 TIMING_REPAIR := 1
@@ -66,7 +69,7 @@ BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BLOCK_DIR)/$(block)/$(block).lef \
   $(foreach corner,slow fast typ,$(BLOCK_DIR)/$(block)/$(block)_$(corner).lib))
 
 export ALLOW_OVERFLOW ROUTE_REPAIR LEVEL NUM_THREADS BUILD_DIR RTL_FILES PLATFORM_DIR SDC_DIR MACROS OTHER_MACROS BLACKBOXES CLOCK_PERIOD \
-  BLOCKS BLOCK_DIR KEEP_NETS CORE_UTILIZATION SIGNAL_LAYERS CLOCK_LAYERS TIMING_REPAIR
+  BLOCKS BLOCK_DIR KEEP_NETS CORE_UTILIZATION DIE_AREA_LIMIT SIGNAL_LAYERS CLOCK_LAYERS TIMING_REPAIR
 
 B := $(BUILD_DIR)
 SUMS := $(B)/sums
@@ -110,7 +113,7 @@ $(B)/1_synth.v: $(SUMS)/synth
 
 # FLOORPLAN AND GRID
 $(SUMS)/floorplan: $(B)/1_synth.v FORCE
-	$(call checksum,$< flow/floorplan.tcl flow/pin_tracks.tcl flow/$(LEVEL)/floorplan.tcl $(COMMON) $(BLOCK_VIEWS),LEVEL MACROS BLOCKS CORE_UTILIZATION SIGNAL_LAYERS CLOCK_LAYERS,openroad -version;)
+	$(call checksum,$< flow/floorplan.tcl flow/pin_tracks.tcl flow/$(LEVEL)/floorplan.tcl $(COMMON) $(BLOCK_VIEWS),LEVEL MACROS BLOCKS CORE_UTILIZATION DIE_AREA_LIMIT SIGNAL_LAYERS CLOCK_LAYERS,openroad -version;)
 
 $(B)/2_floorplan.odb: $(SUMS)/floorplan
 	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)

@@ -88,6 +88,18 @@ if {$::env(CORE_UTILIZATION) ne ""} {
   set core_width [expr {round(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
   set die_width [expr {$core_width + 2 * $margin}]
 
+  # The die area goal binds before the utilization: the core loses a row
+  # pair at a time until the die is within it, and utilization rises a little
+  # above the target.
+  if {$::env(DIE_AREA_LIMIT) ne ""} {
+    while {$die_width * $die_height > $::env(DIE_AREA_LIMIT)} {
+      set core_height [expr {$core_height - $row_pair}]
+      set die_height [expr {$core_height + 2 * $margin}]
+      set core_width [expr {round(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
+      set die_width [expr {$core_width + 2 * $margin}]
+    }
+  }
+
   initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
