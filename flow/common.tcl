@@ -360,6 +360,34 @@ proc join_channel_groups {{adopt 0}} {
   utl::info FLW 33 "$joined buffers joined the data channel regions, $adopted other cells joined the region they stand in, $lifted cells lifted out of them."
 }
 
+# LEGALIZING WITH FULL REGIONS
+# A repair buffer that joined a full data channel region finds no site there
+# (DPL-0036 on run B12's global route, one buffer). Each cell that the
+# legalizer names leaves its region and placement runs again, so it stands
+# just outside the channel.
+proc legalize_releasing_regions {} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  set failed [catch {detailed_placement} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set released {}
+  foreach {- name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $log] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+      lappend released $name
+    }
+  }
+  if {![llength $released]} {
+    error $message
+  }
+  utl::warn FLW 66 "[llength $released] cells left their region to be legalized: [join $released { }]"
+  detailed_placement
+}
+
 # CELLS OVER MACROS
 # Repair after global routing puts buffers along the routes, and some of
 # them land over an SRAM or a bank, further from a row than the legalizer

@@ -72,7 +72,10 @@ switch $step {
     # those updates short.
     if {$route_repair ne "none"} {
       global_route -start_incremental -allow_congestion -congestion_iterations 1
-      repair_design
+      # Extracted slews after detailed routing came out up to 19% over the
+      # estimate on global routes (bank run B11: 131 pins over the limit at
+      # SS, most at 0.37 to 0.38 ns against 0.32), so repair aims 20% low.
+      repair_design -slew_margin 20
       if {$route_repair ne "design"} {
         if {$setup_repair} {
           repair_timing -setup -setup_margin 10
@@ -85,7 +88,7 @@ switch $step {
       }
       move_off_macros
       join_channel_groups 1
-      detailed_placement
+      legalize_releasing_regions
       check_placement -verbose
       # The changed nets get the stage's congestion iterations only here,
       # once repair is done. With one, run R16's bank was left with 328
