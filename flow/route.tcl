@@ -72,10 +72,7 @@ switch $step {
     # those updates short.
     if {$route_repair ne "none"} {
       global_route -start_incremental -allow_congestion -congestion_iterations 1
-      # Extracted slews after detailed routing came out up to 19% over the
-      # estimate on global routes (bank run B11: 131 pins over the limit at
-      # SS, most at 0.37 to 0.38 ns against 0.32), so repair aims 20% low.
-      repair_design -slew_margin 20
+      repair_design
       if {$route_repair ne "design"} {
         if {$setup_repair} {
           repair_timing -setup -setup_margin 10
