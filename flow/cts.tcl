@@ -84,17 +84,8 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-# The bank's result and root registers stand in the data channels, on both
-# sides of each macro pair. Clustered up to the builder's 50 um, a leaf took
-# registers of two channels 40 um apart, and its wire over the macros made
-# them 90 to 110 ps late once routed (run B11: port skew 92 ps, clock slew
-# 125 ps at TT). The bank's clusters are held to 20 um.
-set cluster_args {}
-if {$level eq "itc_bank"} {
-  set cluster_args {-sink_clustering_max_diameter 20}
-}
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$cluster_args
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # Leaf buffers of the register tree under a net: buffers that drive no
 # other buffer and no clock gate. The gates hang on a shallower tree of
