@@ -361,10 +361,12 @@ proc join_channel_groups {{adopt 0}} {
 }
 
 # LEGALIZING WITH FULL REGIONS
-# A repair buffer that joined a full data channel region finds no site there
-# (DPL-0036 on run B12's global route, one buffer). Each cell that the
-# legalizer names leaves its region and placement runs again, so it stands
-# just outside the channel.
+# A repair buffer can stand where the legalizer finds no site in reach: in a
+# full data channel region, or inside one without being its member, where
+# the nearest free row is further than the legalizer looks (DPL-0036 on one
+# buffer in run B12's and B14's global routes). Each cell that the legalizer
+# names leaves its region, or else moves onto its driver and joins the
+# driver's region, and placement runs again.
 proc legalize_releasing_regions {} {
   set block [ord::get_db_block]
   utl::teeStringBegin
@@ -374,17 +376,44 @@ proc legalize_releasing_regions {} {
     return
   }
   set released {}
+  set moved {}
   foreach {- name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $log] {
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getGroup] ne "NULL"} {
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    utl::info FLW 67 [format "%s at (%.3f, %.3f) um, %s, region group %s." $name \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$inst getPlacementStatus] \
+      [expr {[$inst getGroup] eq "NULL" ? "none" : [[$inst getGroup] getName]}]]
+    if {[$inst getGroup] ne "NULL"} {
       [$inst getGroup] removeInst $inst
       lappend released $name
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+          $inst setLocation {*}[$driver getLocation]
+          if {[$driver getGroup] ne "NULL"} {
+            [$driver getGroup] addInst $inst
+          }
+          lappend moved $name
+          break
+        }
+      }
+      break
     }
   }
-  if {![llength $released]} {
+  if {![llength $released] && ![llength $moved]} {
     error $message
   }
-  utl::warn FLW 66 "[llength $released] cells left their region to be legalized: [join $released { }]"
+  utl::warn FLW 66 "Legalizing again: [llength $released] cells left their region ([join $released { }]), [llength $moved] moved onto their driver ([join $moved { }])."
   detailed_placement
 }
 
