@@ -790,7 +790,10 @@ mirrored.
   before snapping to the row and site grid.
 
 The flow sizes the outline from the synthesized area at the same utilization, so
-these figures are corrected by the first synthesis. The data macros stand in a row
+these figures are corrected by the first synthesis. The die area goal of 22,400 um2
+binds first. With 16 pending entries 53% would give 183.87 x 122.58 um (22,539 um2),
+so the flow takes row pairs off the core until the die is within the goal, and the
+bank is 183.06 x 122.04 um at 53.71%. The data macros stand in a row
 along the south edge, in three pairs whose pin edges face a shared logic channel of
 at least 14 um, so that the rows there get taps. The row is 3 x (2 x 16.72 + 14) =
 142 um wide and 84 um tall. The record macro is half as tall as the others, and the

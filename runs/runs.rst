@@ -489,3 +489,63 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - not counted
      - not counted
      - `B8 and B9 <bank_b9.rst>`_
+   * - B11
+     - 7210b72
+     - itc_bank
+     - RTL to views: victim fix, 16 pending entries, ways 6.24 um apart, overflow gate on; outline 183.87 x 122.58 um at 53%
+     - -0.1 / -0.1 (extracted, final); -45.3 at global routing; sign-off -0.7 output setup
+     - -0.1
+     - +15.1 (slow), +0.5 (fast); sign-off met
+     - 0 before and after repair
+     - 14 router markers after 10 iterations, 0 after the ECO's routing; sign-off: routing, drc and lvs clean; die area 22,539 um2 over the goal
+     - 21,953 (synthesis)
+     - 4,026.2 (sign-off)
+     - `B11 to B14 <bank_b14.rst>`_
+   * - B12
+     - 4b5aab3
+     - itc_bank
+     - outline held to 22,400 um2 (53.71%), clock clusters of 20 um, 20% slew margin at global routing; stopped at global routing
+     - -194.6 at global routing after repair
+     - not counted
+     - -180.0 (fast) before repair
+     - 0 first
+     - not reached
+     - not counted
+     - not counted
+     - `B11 to B14 <bank_b14.rst>`_
+   * - B13
+     - bf104e5, from B12's tree; stopped at global routing
+     - itc_bank
+     - clock clusters of 20 um, no slew margin
+     - -405.8 at global routing after repair
+     - not counted
+     - not counted
+     - 0 first
+     - not reached
+     - not counted
+     - not counted
+     - `B11 to B14 <bank_b14.rst>`_
+   * - B14
+     - 5b63454
+     - itc_bank
+     - outline held to 22,400 um2 (53.71%), nothing else new; the overflow gate stopped global routing (112 gcells after repair); run on with ``ALLOW_OVERFLOW=1``
+     - -473.6 / -398.3 at global routing; -94.7 at the end of setup repair
+     - -13,666.9
+     - -21.1 (slow), -36.2 (fast) at global routing
+     - 0 first, 112 after repair
+     - not reached when recorded
+     - not counted
+     - not counted
+     - `B11 to B14 <bank_b14.rst>`_
+   * - R27
+     - 4b5aab3 to 5b63454 (what changed between acts only on the bank or on a legalizer failure)
+     - itc_top
+     - from the RTL, with the 12-entry bank's placement views (the same abstract as the 16-entry bank's); reached the hold stage after the tree
+     - -55.4 / -55.4 after the tree, before hold repair
+     - -957.4
+     - -198.4 (slow), -107.7 (fast) before hold repair
+     - not reached
+     - not reached
+     - not counted
+     - not counted
+     - `R27 <top_r27.rst>`_

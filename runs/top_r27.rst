@@ -1,0 +1,33 @@
+Top run R27: the top on the 16-entry bank
+=========================================
+
+R27 builds the top by make from the RTL, with 8 threads, on the bank's placement
+views. The views came from a placement of the 12-entry bank (the same make targets at
+7210b72 with the old RTL), whose abstract is the same file as that of the 16-entry bank
+of runs B12 to B14 (both outlines 183.06 x 122.04 um, the LEF files compare equal).
+Its ECO and final stages need the routed views of a bank of the new RTL, to be taken
+with ``make -o`` on the routed database as in R26, and no such bank passed its gates in
+this round (record of B11 to B14). Every SRAM path rests on the typical-only views, so the
+slack figures are estimates.
+
+Two starts were lost:
+
+* The first, on B11's views, stopped in the floorplan, since three banks 183.87 um
+  wide and two 12 um channels need 575.6 um of the core's 573.64 um
+  (``floorplan.tcl, 102 banks 183.87 um wide do not fit three in a row of 573.64 um``).
+  The bank's outline is now held to its die area goal (record of B11 to B14).
+* The second stopped at the end of the tree stage (``cts.tcl, 456 invalid bareword
+  "name"``) because the tree script was edited while the stage ran, and OpenROAD reads
+  its script as it goes. It was started again from the floorplan.
+
+Floorplan and tree
+------------------
+
+The banks stand 11.964 um apart in the row, as in R25. Global placement took 16
+minutes. After the tree, before hold repair, setup was -55.4 ps at SS and hold -198.4 ps
+at SS (TNS -82,773 ps) and -107.7 ps at FF.
+
+Hold repair after the tree ran in func and bist for about 90 minutes beside the bank's
+runs. The run had not reached global routing when this record was written.
+
+Not run on R27: the ECO, the final stage, GDS, sign-off and the own checks.

@@ -11,20 +11,34 @@ full scan and an L-shaped outline that wraps the core's box-test unit.
 
 ![itc_top's final database, the four banks and the predictor macros in blue, the top's cells in orange, the notch at the upper right (run R26 at 7824e90, R25's routing through the committed ECO, drawn by flow/image.py)](runs/itc_top_route.png)
 
-The design is **not signed off**. Both levels are built from the RTL by make. The bank's
-latest sign-off run (B9, with `--record`) gives **SIGNOFF OPEN: 23 checks pass and
-only pending items fail**, and its GDS is **clean by the deck and by the trace** for
-the first time (a first run without `--record` failed drc and lvs only on their stale
-pending rows, since removed, and record on figures that moved against R21's). Routing has one short left at a tag way's edge; slack misses by 14.7 ps at SS on
-two endpoints and 5.8 ps on four result ports, hold is met; port skew (123.7 ps),
-slew (132 pins) and IR (0.82%) are open (record of B9). The tag ways' pins now stand
-on the M4 tracks, where three of the four had been 6 to 18 nm off, and the bank's router went
-from about 3,700 stalled markers to 2. The top's latest sign-off run is R26's (SIGNOFF
-FAIL, 21 checks passed, record of R26): with the ECO now keeping the router's patches,
-the fresh routing check finds 1 item (R25: 61,731), drc 10,358 items (R25: 60,670),
-lvs 4 shorts; setup misses by 10.4 ps at SS on 12 endpoints and hold by 1.7 ps (R25:
-123.7 and 1.5 ps), port skew is 66.0 ps, IR 4.66%, and 531 pins are over the slew
-limit. Record fails on figures that moved against R22's. `make signoff` ran whole from a clean checkout in R23.
+The design is **not signed off**. Both levels are built from the RTL by make.
+
+The bank's RTL changed since the last sign-off of the top. The victim choice now sees
+the touches of the two operations ahead of a probe, and the pending table holds 16
+misses, so that the return carries at least 950 sectors per 1,000 cycles when misses
+fall on random banks (981.1 at T = 28, bench `test=fill_stream`; 942.5 with 12
+entries). The bank's outline is held to the die area goal, so it keeps its size of
+183.06 x 122.04 um (22,341 um2) at 53.71% utilization, and its abstract is unchanged.
+
+No bank of the new RTL is routed with every gate met yet. Run B11, the first at 53%,
+drew a die of 22,539 um2, over the goal, but routed clean: its sign-off gave SIGNOFF
+FAIL with 22 checks passed, failing only the die area goal and a stale routing row.
+Its routing, drc and lvs were clean, output setup missed by 0.7 ps at SS, and port
+skew (92.0 ps), clock slew (124.9 ps at TT), 131 slew pins and IR (0.82%) were open.
+Run B14, in the held outline, left 112 gcells of overflow after the repair at global
+routing, so the restored overflow gate stopped it; run on past the gate, it misses
+setup by 473.6 ps at SS on detoured wires (record of B11 to B14). Runs B12 and B13
+tried 20 um clock clusters, which cost about 300 ps, and a 20% slew margin, and were
+stopped. The bank's latest sign-off at PASS or OPEN remains B9's, on the 12-entry RTL
+(SIGNOFF OPEN, 23 checks pass, record of B9).
+
+The top is being built again on the new bank (run R27), with the views of the bank's
+placement, whose abstract is unchanged. It had not reached global routing when these
+figures were written (record of R27). The top's latest sign-off is R26's, on the
+12-entry bank of run B3 (SIGNOFF FAIL, 21 checks passed): 1 routing item, drc 10,358
+items, lvs 4 shorts, setup -10.4 ps at SS on 12 endpoints, hold -1.7 ps, port skew
+66.0 ps, IR 4.66% and 531 slew pins. `make signoff` ran whole from a clean checkout
+in R23.
 
 Since R22's sign-off:
 
@@ -32,23 +46,12 @@ Since R22's sign-off:
   router's patches and repairs setup without buffering where buffering stops. Its
   router ended with 1 marker (R25's ECO: 235), and the final database misses setup by
   9.9 ps at SS (TNS -65.6 ps) and hold by 1.2 ps at SS and 1.4 ps at FF (R25: -125.9,
-  -1.8 and -2.0); shift is met. Its sign-off is above (record of R26).
-- Run R25 rebuilt the top with each port's result fields gathered along the bank row
-  and the E6 registers set beside their pins before placement (the specification,
-  Response arrangement). Global routing left no overflow before or after repair (R24:
-  1,237 and 1,405), and the detailed router ran to its own end for the first time,
-  with 1 marker left after 7 iterations in 73 minutes (R24: 42,466 after the first
-  pass). Extracted before the ECO, setup was -219.3 ps at SS and hold -37.8 ps at SS
-  and -29.2 ps at FF (R24: -350.9, -93.7 and -89.2). After the ECO and its routing
-  (235 markers), setup is -125.9 ps at SS on one L2 input path through two hold
-  buffers, TNS -344.7 ps, and hold -1.8 ps at SS and -2.0 ps at FF, the same in its
-  final database; shift meets setup and hold. R25 stands on run B3's bank views; its
-  sign-off is above (records of R25 and of its sign-off).
-- The ECO's detailed routing works on routed databases now. It had exploded in its
-  first pass (R24, and B4 at first) because `extract_parasitics` in the same session stops the
-  router from reading the existing wires; extraction now runs in a session of its
-  own. The ECO also repairs setup by sizing, buffering and cloning after the SLVT
-  swap (bank run B7: -1.4 ps at SS and -1.5 ps at FF extracted after routing).
+  -1.8 and -2.0); shift is met. Its sign-off gave SIGNOFF FAIL with 21 checks passed
+  (record of R26). R26 stands on the 12-entry bank of run B3 and is not rebuilt.
+- The ECO's detailed routing works on routed databases: extraction runs in a session
+  of its own, since after `extract_parasitics` the router no longer reads the
+  existing wires, and the ECO writes its database before extraction, which drops the
+  router's patches.
 - The bank's main bench catches 27 of its 30 mutants (90.0%) with a run that drives a
   second bank at its own ports (`test=bank_ports`).
 - A trunk of its own for the bank clock pins brings the top's registers within 25 ps
@@ -69,18 +72,19 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lookups, hits spread over banks | at least 1,990 per 1,000 cycles | 2,000 | bench `test=workload` |
-| L2 sectors, every lookup missing | at least 950 per 1,000 cycles | 1,000 | bench `test=fill_stream` |
+| L2 sectors, every lookup missing, each at a random bank and set, T = 28 | at least 950 per 1,000 cycles | 981.1 (seeds 2 to 4: 977.7, 976.9, 977.6; 942.5 with 12 pending entries) | bench `test=fill_stream` |
+| Victim after a hit or allocation one or two slots ahead | the way that the bits name after that touch | 5 of 5 cases (0 of 5 before the fix) | bench `test=replay,victim` |
 | Hit latency without contention | at most 7 cycles | exactly 7 on every timed hit | bench, every run, `make bench_targets` |
 | BIST on all 42 macros | all pass within 20,000 `rt_clk` cycles | all pass in 5,189 cycles | bench `test=bist` |
 | Bank setup at placement, func and bist | WNS no worse than -50 ps | +28.1 ps | R04 |
 | Top setup at placement, func and bist | WNS no worse than -50 ps | +2.4 ps, TNS 0 | R09 |
-| Bank outline and utilization | 1.5:1 at 53% | 183.06 x 122.04 um, 57.2% final (cells and macros over the core) | R16, `scripts/check_floorplan.tcl` |
+| Bank outline and utilization | 1.5:1 at 53%, die area at most 22,400 um2 | 183.06 x 122.04 um (22,341 um2), 53.71% at the floorplan, held to the die area goal (53% alone gave 22,539 um2 in B11) | B14, `flow/floorplan.tcl` |
 | Top outline | L in 578 x 361 um, notch 40% x 45% kept free | passes | R09, `make check_top` |
-| Channels between banks | at most 12 um | 11.958 um | R09, `make check_top` |
+| Channels between banks | at most 12 um | 11.964 um in the row (R09: 11.958 um by `make check_top`) | R27 floorplan log, R09 |
 | Scan chains | 8 per bank, 6 at the top, within 5% | 8 of 537 or 538 (0.2%), 6 of 1,928 or 1,929 (0.05%) | R16, R17 |
 | Scan shift of the routed bank netlist | every chain shifts without a mismatch | 8 of 8 | R16, `make scan_sim` |
 | SLVT share | at most 25% of cells | bank 5.5% final, top 5.3% final | R16, R22, `scripts/check_floorplan.tcl`, `scripts/check_top_floorplan.tcl` |
-| Bank cells | 21,000 planned (corrected from 23,000) | 20,221 at synthesis, 20,950 placed | R04 |
+| Bank cells | 21,000 planned (corrected from 23,000) | 21,953 at synthesis with 16 pending entries (B11; 20,221 with 12 in R04) | B11 |
 | Top cells | 40,000 planned (corrected from 16,000) | 41,047 at synthesis, 47,562 placed | R09 |
 | Mutants caught | at least 85% | main bench alone: bank 27 of 30 (90.0%) and control draw 18 of 20 (90.0%), top 27 of 30 (90.0%) and control draw 18 of 20 (90.0%), the top's two control mutants left proved to change no output; with the fault bench: bank 30 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | `signoff run --only lock,design,bench,mutants` on 5bbd757, with `coverage` added at the top, `make mutant_proofs` |
 | Coverage, lines and branches | at least 90% | 98.9% and 98.5% by the main bench, 99.5% and 99.3% with the fault bench | `signoff run --only coverage` on 5bbd757 |
@@ -90,11 +94,11 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Gate simulation, bank's synthesized netlist | every run from three random starts and all ones | 12 of 12 pass, `test=bank_ports` included | `signoff run --only gatesim` on 5bbd757 (final netlist not built) |
 | Bank clock tree at SS and FF, func and bist | setup and hold met | setup +13.8 ps, hold +13.7 ps (estimated, placement parasitics) | R16 |
 | Bank clock insertion, extracted | balanced | rt_clk 287.4 to 396.6 ps at SS, 164.5 to 240.8 ps at FF, 453 buffers | R16, `make clock_report` |
-| Bank global routing | no overflow | 0 gcells before and after repair (open before: 78 and 328 in R16, R19) | B1, B3 (record of the bank band) |
-| Bank detailed routing | no violation | 2 markers after 10 iterations; sign-off's fresh check on the final database: 1 short at tag way 2's upper edge (open; B4: 3,732 markers, 3,705 of them on the tag ways' off-track pin edges) | B9 (record of B9) |
-| Bank setup and hold, sign-off | met in every mode and corner | setup -14.7 ps at SS on 2 endpoints (`rst_n` to a clock gate's enable), output setup -5.8 ps at SS on 4 of 811 result ports; hold met (estimated, open; B4 -1.3 and -1.0 ps, R21 -107.6 ps) | B9, `signoff run` |
-| Bank IR drop | 0.4% share | 0.82% VDD, 0.85% VSS at tag way 0's supply pins, at most 0.60% elsewhere (open) | B9, `signoff run` |
-| Bank sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; drc and lvs clean; routing (1 short), ir, slack, clocks (port skew 123.7 ps) and electrical (132 slew pins) are open, each in `signoff/pending`; figures recorded in `runs/signoff.csv` (B4: SIGNOFF FAIL, 21 pass) | B9, `signoff run --record` (record of B9) |
+| Bank global routing | no overflow, gated before detailed routing | B14: 0 gcells before repair, 112 after it, so the gate stopped the stage (open); B11 (53.22%, outline over the goal): 0 and 0 | B14, B11 (record of B11 to B14) |
+| Bank detailed routing | no violation | B11: 14 markers after 10 iterations, 0 after the ECO's routing, and sign-off's fresh check clean (B9: 1 short; B4: 3,732 markers) | B11 (record of B11 to B14) |
+| Bank setup and hold, sign-off | met in every mode and corner | B11: output setup -0.7 ps at SS on `res_data[335]`, every other setup and hold check met (estimated, open); B14 past the gate: -473.6 ps at SS at global routing (B9: -14.7 ps) | B11, `signoff run`; B14 |
+| Bank IR drop | 0.4% share | 0.82% VDD, 0.85% VSS at tag way 0's supply pins (open, the same in B9) | B11, `signoff run` |
+| Bank sign-off run | SIGNOFF PASS | B11 (16 entries): SIGNOFF FAIL, 22 checks pass, goals fail (die area 22,539 of 22,400 um2), routing fails on its stale pending row; drc, lvs and routing clean; ir, slack, clocks (port skew 92.0 ps) and electrical (131 slew pins) open. B9 (12 entries): SIGNOFF OPEN, 23 pass, figures in `runs/signoff.csv` | B11 (record of B11 to B14), B9 `signoff run --record` (record of B9) |
 | Top clock tree, every mode at SS and FF | setup and hold met | setup -33.0 ps, hold +10.2 ps at SS and +10.0 ps at FF, 10,343 hold cells (estimated) | R22 |
 | Top global routing | no overflow | 0 gcells after 15 iterations and after repair (R24 1,237 and 1,405, R22 362 and 451) | R25 (record of R25) |
 | Top detailed routing | no violation | 1 marker after the router ran to its own end, 7 iterations in 73 min (open; R24 42,466 after the first pass) | R25 |
@@ -164,7 +168,7 @@ come since, both to simulation-only assertions, which synthesis does not read:
 
 A stage is rebuilt when the content of its inputs changes, and its settings count as
 inputs: a target that reads a routed database (`clock_report`, `scan_sim`, `eco`,
-`final`) must be given the `ALLOW_OVERFLOW=1` that built it, or make starts global
+`final`) built with `ALLOW_OVERFLOW=1` must be given it again, or make starts global
 routing again. `build/` may be a link to a
 folder outside the checkout.
 
@@ -193,13 +197,13 @@ The routing misses stand in `signoff/pending` with their figures.
 - The BIST failure path is checked by a separate fault bench (`test=bist_faults`),
   which binds stuck cells into the SRAM models. Sign-off counts it for coverage and
   mutants but not at a release.
-- Neither level's detailed routing comes to an end, so make stops the router after 4
-  iterations on the bank and after its first pass on the top (`DRT_END_ITER`). The
-  bank's global routing leaves no overflow since run B1 (logic of one data channel
-  joins its region, shared fill pins over one of their channels), but its router
-  still stalls at about 3,600 markers, all on M4, V4 and M5 (run B3, 3,605 after 10
-  iterations); their place is not yet read. The top's global routing overflows at the
-  notch's inner corner.
+- Detailed routing starts only on a global route without overflow, at both levels
+  (`ALLOW_OVERFLOW=1` on make's command line lets a trial go past the gate). The
+  router stops after 10 iterations at both levels (`DRT_END_ITER`). The top's router
+  ended by itself in R25 (1 marker after 7 iterations); the bank's left 14 markers
+  after 10 in B11, which the ECO's routing cleared. The bank in its held outline
+  (B14) overflows after the repair at global routing (112 gcells), so the gate stops
+  it; where the overflow lies is not yet read.
 - The ECO repairs hold with buffers against the extracted parasitics in `func` and
   `bist` and routes the changed nets again; `shift` hold is not repaired there. Slew
   and setup buffering after detailed routing are not done.
