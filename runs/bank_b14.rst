@@ -118,7 +118,8 @@ B11, 0.5 points less dense, had none after repair. B14 was run again with
 it missed setup by 473.6 ps at SS (TNS -13,666.9 ps), on paths whose wires detour:
 ``e3_id[16]`` through a BUFx5 to an AND2 gate with 621.6 ps of delay on the way to
 ``u_data.g_transform[0]``'s address, which arrives with 451.9 ps of slew. Where the
-overflow lies was not read. Its detailed routing had not ended when this record was written.
+overflow lies was not read. The detailed router cleared it: 0 markers after 9
+iterations (13,756, 2,696, 2,662, 457, 166, 24, 15, 15, 0) in 37 minutes. B14_ECO
 
 With the gate, B11's outline too large and B14's congested, no bank of the 16-entry
 RTL is routed with the gate met; the latest complete one is B11. What comes next: the

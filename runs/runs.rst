@@ -533,17 +533,17 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - -13,666.9
      - -21.1 (slow), -36.2 (fast) at global routing
      - 0 first, 112 after repair
-     - not reached when recorded
+     - 0 router markers after 9 iterations
      - not counted
      - not counted
      - `B11 to B14 <bank_b14.rst>`_
    * - R27
      - 4b5aab3 to 5b63454 (what changed between acts only on the bank or on a legalizer failure)
      - itc_top
-     - from the RTL, with the 12-entry bank's placement views (the same abstract as the 16-entry bank's); reached the hold stage after the tree
-     - -55.4 / -55.4 after the tree, before hold repair
-     - -957.4
-     - -198.4 (slow), -107.7 (fast) before hold repair
+     - from the RTL, with the 12-entry bank's placement views (the same abstract as the 16-entry bank's); tree and hold repair, then global routing started
+     - -57.6 / -57.6 after the tree and hold repair
+     - -1,215.0
+     - +4.3 (slow), +1.1 (fast); shift +15.5 and +15.0; 10,207 hold cells
      - not reached
      - not reached
      - not counted

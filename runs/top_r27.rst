@@ -27,7 +27,23 @@ The banks stand 11.964 um apart in the row, as in R25. Global placement took 16
 minutes. After the tree, before hold repair, setup was -55.4 ps at SS and hold -198.4 ps
 at SS (TNS -82,773 ps) and -107.7 ps at FF.
 
-Hold repair after the tree ran in func and bist for about 90 minutes beside the bank's
-runs. The run had not reached global routing when this record was written.
+Hold repair after the tree took 93 minutes in func and bist beside the bank's runs,
+and 4.5 minutes in shift. It left 10,057 hold cells, then 10,207 after the shift
+session (R25: 10,041). The tree stage's final report:
+
+.. code-block:: text
+
+   func slow setup WNS -57.6 TNS -1215.0 hold WNS 4.3 TNS 0.0
+   func fast setup WNS 65.6 TNS 0.0 hold WNS 1.1 TNS 0.0
+   shift slow setup WNS 404.3 TNS 0.0 hold WNS 15.5 TNS 0.0
+   shift fast setup WNS 435.1 TNS 0.0 hold WNS 15.0 TNS 0.0
+
+Global routing
+--------------
+
+Global routing left no overflow, before or after repair, as in R25. Timed on the
+global routes, setup misses by 167.1 ps at SS (TNS -7,346.2 ps) and hold by 33.8 ps at
+SS and 27.4 ps at FF, with 10,207 hold cells. Detailed routing started at the end of
+the session, and its figures are not in this record.
 
 Not run on R27: the ECO, the final stage, GDS, sign-off and the own checks.
