@@ -119,7 +119,19 @@ it missed setup by 473.6 ps at SS (TNS -13,666.9 ps), on paths whose wires detou
 ``e3_id[16]`` through a BUFx5 to an AND2 gate with 621.6 ps of delay on the way to
 ``u_data.g_transform[0]``'s address, which arrives with 451.9 ps of slew. Where the
 overflow lies was not read. The detailed router cleared it: 0 markers after 9
-iterations (13,756, 2,696, 2,662, 457, 166, 24, 15, 15, 0) in 37 minutes. B14_ECO
+iterations (13,756, 2,696, 2,662, 457, 166, 24, 15, 15, 0) in 37 minutes. Extracted, the routed B14 missed setup by 328.6 ps at SS
+(TNS -10,876.8 ps) with hold met. The ECO's 1,056 SLVT swaps took it to -218.9 ps.
+Setup repair then stopped on RSZ-0074, and its run again without buffering crashed in
+OpenROAD's buffer removal::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin '_21472_/Y' and net '_07379_' at grid (18525, 92625): found route to 1 pins, expected 2
+  [WARNING FLW-0065] Setup repair in func stopped (RSZ-0074), so it runs again without buffering.
+  3# rsz::Resizer::stitchTrees(...)
+  6# rsz::UnbufferMove::doMove(sta::Path const*, float)
+  Segmentation fault
+
+B14 has no final database. A further try of the ECO would leave out buffer removal
+as well; it was not made.
 
 With the gate, B11's outline too large and B14's congested, no bank of the 16-entry
 RTL is routed with the gate met; the latest complete one is B11. What comes next: the

@@ -529,9 +529,9 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - 5b63454
      - itc_bank
      - outline held to 22,400 um2 (53.71%), nothing else new; the overflow gate stopped global routing (112 gcells after repair); run on with ``ALLOW_OVERFLOW=1``
-     - -473.6 / -398.3 at global routing; -94.7 at the end of setup repair
-     - -13,666.9
-     - -21.1 (slow), -36.2 (fast) at global routing
+     - -328.6 / -318.7 extracted after detailed routing, -218.9 after the ECO's SLVT swaps; the ECO's setup repair crashed (segmentation fault in buffer removal); -473.6 at global routing
+     - -10,876.8 (extracted)
+     - +20.8 (slow), 0.0 (fast), extracted
      - 0 first, 112 after repair
      - 0 router markers after 9 iterations
      - not counted

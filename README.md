@@ -26,9 +26,10 @@ FAIL with 22 checks passed, failing only the die area goal and a stale routing r
 Its routing, drc and lvs were clean, output setup missed by 0.7 ps at SS, and port
 skew (92.0 ps), clock slew (124.9 ps at TT), 131 slew pins and IR (0.82%) were open.
 Run B14, in the held outline, left 112 gcells of overflow after the repair at global
-routing, so the restored overflow gate stopped it. Run on past the gate, it missed
-setup by 473.6 ps at SS on the detoured global routes, and its detailed router ended
-with 0 markers after 9 iterations (record of B11 to B14). Runs B12 and B13
+routing, so the restored overflow gate stopped it. Run on past the gate, its detailed
+router ended with 0 markers after 9 iterations, but extracted it missed setup by
+328.6 ps at SS (218.9 ps after the ECO's SLVT swaps), and the ECO's setup repair then
+crashed in OpenROAD, so B14 has no final database (record of B11 to B14). Runs B12 and B13
 tried 20 um clock clusters, which cost about 300 ps, and a 20% slew margin, and were
 stopped. The bank's latest sign-off at PASS or OPEN remains B9's, on the 12-entry RTL
 (SIGNOFF OPEN, 23 checks pass, record of B9).
@@ -100,7 +101,7 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Bank clock insertion, extracted | balanced | rt_clk 287.4 to 396.6 ps at SS, 164.5 to 240.8 ps at FF, 453 buffers | R16, `make clock_report` |
 | Bank global routing | no overflow, gated before detailed routing | B14: 0 gcells before repair, 112 after it, so the gate stopped the stage (open); B11 (53.22%, outline over the goal): 0 and 0 | B14, B11 (record of B11 to B14) |
 | Bank detailed routing | no violation | B11: 14 markers after 10 iterations, 0 after the ECO's routing, and sign-off's fresh check clean; B14, past the overflow gate: 0 after 9 iterations (B9: 1 short; B4: 3,732 markers) | B11, B14 (record of B11 to B14) |
-| Bank setup and hold, sign-off | met in every mode and corner | B11: output setup -0.7 ps at SS on `res_data[335]`, every other setup and hold check met (estimated, open); B14 past the gate: -473.6 ps at SS at global routing (B9: -14.7 ps) | B11, `signoff run`; B14 |
+| Bank setup and hold, sign-off | met in every mode and corner | B11: output setup -0.7 ps at SS on `res_data[335]`, every other setup and hold check met (estimated, open); B14 past the gate, the flow's extracted report: setup -218.9 ps at SS after the ECO's swaps, hold met (B9: -14.7 ps) | B11, `signoff run`; B14 |
 | Bank IR drop | 0.4% share | 0.82% VDD, 0.85% VSS at tag way 0's supply pins (open, the same in B9) | B11, `signoff run` |
 | Bank sign-off run | SIGNOFF PASS | B11 (16 entries): SIGNOFF FAIL, 22 checks pass, goals fail (die area 22,539 of 22,400 um2), routing fails on its stale pending row; drc, lvs and routing clean; ir, slack, clocks (port skew 92.0 ps) and electrical (131 slew pins) open. B9 (12 entries): SIGNOFF OPEN, 23 pass, figures in `runs/signoff.csv` | B11 (record of B11 to B14), B9 `signoff run --record` (record of B9) |
 | Top clock tree, every mode at SS and FF | setup and hold met | setup -33.0 ps, hold +10.2 ps at SS and +10.0 ps at FF, 10,343 hold cells (estimated) | R22 |
