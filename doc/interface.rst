@@ -989,12 +989,12 @@ Rules for the top
   the tag in that slot.
 * ``fill_data`` is driven in the cycle after each FILL1 and FILL2, and is shared by
   the four banks.
-* While ``full_replay[p]`` is high, no LOOKUP of port *p* (new or retried). While
-  ``full_pend`` is high, no LOOKUP or PREFETCH.
-* REPLAY only for a port whose ``replay_valid`` bit is high.
-* The top may act on ``full_replay``, ``full_pend`` and ``replay_valid`` as they were
-  two cycles earlier. A LOOKUP that then finds no room is BOUNCED, a PREFETCH is
-  dropped, and a REPLAY that finds no ready entry is a bubble.
+* No LOOKUP of port *p* (new or retried) while ``full_replay[p]`` is high, no LOOKUP
+  or PREFETCH while ``full_pend`` is high, and a REPLAY only for a port whose
+  ``replay_valid`` bit is high. The top may act on ``full_replay``, ``full_pend`` and
+  ``replay_valid`` as they were two cycles earlier. A LOOKUP that then finds no room
+  is BOUNCED, a PREFETCH is dropped, and a REPLAY that finds no ready entry is a
+  bubble.
 
 Timing
 ------
