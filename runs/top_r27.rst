@@ -43,7 +43,7 @@ Global routing
 
 Global routing left no overflow, before or after repair, as in R25. Timed on the
 global routes, setup misses by 167.1 ps at SS (TNS -7,346.2 ps) and hold by 33.8 ps at
-SS and 27.4 ps at FF, with 10,207 hold cells. Detailed routing started at the end of
-the session, and its figures are not in this record.
+SS and 27.4 ps at FF, with 10,207 hold cells. Detailed routing had started when this record
+was written, and its figures are not in it.
 
 Not run on R27: the ECO, the final stage, GDS, sign-off and the own checks.
