@@ -540,12 +540,12 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
    * - R27
      - 4b5aab3 to 5b63454 (what changed between acts only on the bank or on a legalizer failure)
      - itc_top
-     - from the RTL, with the 12-entry bank's placement views (the same abstract as the 16-entry bank's); tree and hold repair, then global routing started
-     - -57.6 / -57.6 after the tree and hold repair
-     - -1,215.0
-     - +4.3 (slow), +1.1 (fast); shift +15.5 and +15.0; 10,207 hold cells
-     - not reached
-     - not reached
+     - from the RTL, with the 12-entry bank's placement views (the same abstract as the 16-entry bank's); ended in detailed routing's first optimization iteration
+     - -57.6 / -57.6 after the tree and hold repair; -167.1 at global routing
+     - -7,346.2 at global routing
+     - +4.3 (slow), +1.1 (fast) after hold repair; -33.8 (slow), -27.4 (fast) at global routing; 10,207 hold cells
+     - 0 before and after repair
+     - 29,591 after the router's first pass; not routed
      - not counted
      - not counted
      - `R27 <top_r27.rst>`_

@@ -43,7 +43,9 @@ Global routing
 
 Global routing left no overflow, before or after repair, as in R25. Timed on the
 global routes, setup misses by 167.1 ps at SS (TNS -7,346.2 ps) and hold by 33.8 ps at
-SS and 27.4 ps at FF, with 10,207 hold cells. Detailed routing had started when this record
-was written, and its figures are not in it.
+SS and 27.4 ps at FF, with 10,207 hold cells. Detailed routing's first pass took about 48
+minutes and left 29,591 violations (R25: 23,177); the run was ended in its first
+optimization iteration, at 28,137 violations at 10%, and left no routed database.
 
-Not run on R27: the ECO, the final stage, GDS, sign-off and the own checks.
+Not run on R27: the rest of detailed routing, the ECO, the final stage, GDS, sign-off
+and the own checks.

@@ -38,8 +38,9 @@ The top is being built again on the new bank (run R27), with the views of the ba
 placement, whose abstract is unchanged. After its tree and hold repair it missed
 setup by 57.6 ps at SS with hold met (10,207 hold cells, estimated). Its global
 routing left no overflow before or after repair, with setup -167.1 ps and hold -33.8
-ps at SS on the global routes, and it was in detailed routing when these figures were
-written (record of R27). The top's latest sign-off is R26's, on the
+ps at SS on the global routes. Its detailed router's first pass left 29,591
+violations, and the run was ended in the next iteration, unrouted (record of R27).
+The layout picture above is R26's, the latest top with a final database. The top's latest sign-off is R26's, on the
 12-entry bank of run B3 (SIGNOFF FAIL, 21 checks passed): 1 routing item, drc 10,358
 items, lvs 4 shorts, setup -10.4 ps at SS on 12 endpoints, hold -1.7 ps, port skew
 66.0 ps, IR 4.66% and 531 slew pins. `make signoff` ran whole from a clean checkout
