@@ -32,7 +32,7 @@ DIE_AREA_LIMIT := 22400
 SIGNAL_LAYERS := M2-M5
 CLOCK_LAYERS := M4-M5
 TIMING_REPAIR := 1
-LEVEL_DRT_END_ITER := 10
+LEVEL_DRT_END_ITER := 30
 else ifeq ($(LEVEL),itc_top)
 MACROS := fakeregfile_64x64
 OTHER_MACROS := $(BANK_MACROS)
@@ -56,9 +56,11 @@ ALLOW_OVERFLOW ?= 0
 # DETAILED ROUTING LIMIT
 # Each level's detailed routing stops after a set number of iterations and
 # what is left stands in the router's report. The bank's router came to 2
-# markers in 10 iterations once its tag ways stood on the M4
-# tracks (run B9; before, it stalled at about 3,600 on the ways' pin edges,
-# run B3), so it stops after 10. The
+# markers in 10 iterations once its tag ways stood on the M4 tracks (run B9;
+# before, it stalled at about 3,600 on the ways' pin edges, run B3). On the
+# 3.6 um grid it was still falling fast when the limit of 10 stopped it
+# (647, 483, 358 and 122 markers after iterations 7 to 10, run B22), so the
+# bank's limit is 30. The
 # top's router, on a global route with no overflow since run R25, came to 1
 # marker in 7 iterations and 73 minutes, so its limit of 10 leaves it to end
 # by itself. DRT_END_ITER on the command line overrides the level's limit.
