@@ -85,9 +85,11 @@ lappend segments E6-response $stage_cells(E6) $outputs
 
 # The scheduler's last stage selects each bank's result fields at the chain
 # stage beside that bank, so its paths run out to the band's west end and
-# back to E6.
+# back to E6. Synthesis names that stage's registers after the nets that
+# they drive, expect_bank and expect_valid, and the stages ahead of it
+# after the scheduler's stage_bank and stage_valid.
 set select_cells {}
-foreach name [lsearch -all -inline -regexp $names {^u_sched\.stage_(bank|valid)\[}] {
+foreach name [lsearch -all -inline -regexp $names {^(u_sched\.stage_(bank|valid)|expect_(bank|valid))\[}] {
   lappend select_cells $cell_of($name)
 }
 lappend segments select-E6 $select_cells $stage_cells(E6)
