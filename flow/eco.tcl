@@ -377,11 +377,33 @@ foreach inst $added {
 global_route -end_incremental -allow_congestion -congestion_iterations 5 {*}$route_args
 utl::info FLW 45 "[llength $added] cells added or resized on the routed database."
 
-if {[llength $added]} {
-  set iteration_limit {}
-  if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
-    set iteration_limit [list -droute_end_iter $::env(DRT_END_ITER)]
+set iteration_limit {}
+if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+  set iteration_limit [list -droute_end_iter $::env(DRT_END_ITER)]
+}
+proc eco_markers {report} {
+  set violations 0
+  set nets {}
+  if {[file exists $report]} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set violations [regexp -all -line {^violation type:} $text]
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+      if {$name ni {VDD VSS}} {
+        lappend nets $name
+      }
+    }
   }
+  return [list $violations [lsort -unique $nets]]
+}
+
+# ROUTING
+# With cells added or resized, their nets are routed. With none, the
+# marked-net rounds below take what the detailed routing stage left (its
+# report), so that a swaps-only ECO can still clear a few markers.
+set rerouted [llength $added]
+if {[llength $added]} {
   # A pin that still has no access point stops the router. Its net loses its
   # wire and the router starts again, a few times at most.
   for {set attempt 1} {1} {incr attempt} {
@@ -412,70 +434,61 @@ if {[llength $added]} {
       utl::warn FLW 47 "Attempt $attempt: $pin had no access point, its cell's nets are routed again."
     }
   }
-  proc eco_markers {report} {
-    set violations 0
-    set nets {}
-    if {[file exists $report]} {
-      set handle [open $report]
-      set text [read $handle]
-      close $handle
-      set violations [regexp -all -line {^violation type:} $text]
-      foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-        if {$name ni {VDD VSS}} {
-          lappend nets $name
-        }
-      }
-    }
-    return [list $violations [lsort -unique $nets]]
-  }
   lassign [eco_markers $out/5_3_eco_drc.rpt] violations marked
   utl::info FLW 21 "$violations routing violations after detailed route of the ECO."
-
-  # MARKED NETS
-  # What the router leaves can sit on one net: on run B15 four markers, all
-  # shorts of one SRAM read-data net run onto the macro's edge at its pin.
-  # The signal nets that the markers name lose their wires and the router
-  # runs again, twice at most. Freeing that net on B15's database with two
-  # threads left no marker after four iterations, but in B16's ECO, with
-  # six, the router drew the same short again on the same global route. So
-  # the second round routes those nets globally again first: their driver
-  # pins are joined to their nets once more inside an incremental global
-  # routing, which counts the nets as changed.
-  for {set round 1} {$violations && [llength $marked] && $round <= 2} {incr round} {
-    set nets {}
-    foreach name $marked {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "no net $name to route again"
-      }
-      lappend nets $net
-    }
-    if {$round > 1} {
-      global_route -start_incremental -allow_congestion -congestion_iterations 1
-      foreach net $nets {
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} {
-          $driver disconnect
-          $driver connect $net
-        }
-      }
-    }
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    if {$round > 1} {
-      global_route -end_incremental -allow_congestion -congestion_iterations 5 {*}$route_args
-    }
-    utl::warn FLW 74 "Round $round: [llength $marked] nets named by the router's markers are routed again: [join $marked { }]."
-    detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1 {*}$iteration_limit
-    lassign [eco_markers $out/5_3_eco_drc.rpt] violations marked
-    utl::info FLW 21 "$violations routing violations after detailed route of the ECO."
+} else {
+  file delete $out/5_3_eco_drc.rpt
+  lassign [eco_markers $out/5_2_route_drc.rpt] violations marked
+  utl::info FLW 79 "No cell changed; the detailed routing stage left $violations markers."
+  if {$violations && [llength $marked]} {
+    set rerouted 1
   }
+}
+
+# MARKED NETS
+# What the router leaves can sit on one net: on run B15 four markers, all
+# shorts of one SRAM read-data net run onto the macro's edge at its pin.
+# The signal nets that the markers name lose their wires and the router
+# runs again, twice at most. Freeing that net on B15's database with two
+# threads left no marker after four iterations, but in B16's ECO, with
+# six, the router drew the same short again on the same global route. So
+# the second round routes those nets globally again first: their driver
+# pins are joined to their nets once more inside an incremental global
+# routing, which counts the nets as changed.
+for {set round 1} {$violations && [llength $marked] && $round <= 2} {incr round} {
+  set nets {}
+  foreach name $marked {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "no net $name to route again"
+    }
+    lappend nets $net
+  }
+  if {$round > 1} {
+    global_route -start_incremental -allow_congestion -congestion_iterations 1
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        $driver disconnect
+        $driver connect $net
+      }
+    }
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {$round > 1} {
+    global_route -end_incremental -allow_congestion -congestion_iterations 5 {*}$route_args
+  }
+  utl::warn FLW 74 "Round $round: [llength $marked] nets named by the router's markers are routed again: [join $marked { }]."
+  detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1 {*}$iteration_limit
+  lassign [eco_markers $out/5_3_eco_drc.rpt] violations marked
+  utl::info FLW 21 "$violations routing violations after detailed route of the ECO."
 }
 
 # The database is written ahead of extraction, which drops the router's
@@ -484,7 +497,7 @@ if {[llength $added]} {
 # (6,202 on M3 of R25 against the router's 235 markers).
 write_db $out/5_3_eco.odb
 
-if {[llength $added]} {
+if {$rerouted} {
   # The new buffers' wires are extracted for the report, once routing is
   # done. The final stage extracts the whole database again after fill.
   define_process_corner -ext_model_index 0 X
