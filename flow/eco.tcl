@@ -398,14 +398,12 @@ proc eco_markers {report} {
   return [list $violations [lsort -unique $nets]]
 }
 
-# ROUTING
-# With cells added or resized, their nets are routed. With none, the
-# marked-net rounds below take what the detailed routing stage left (its
-# report), so that a swaps-only ECO can still clear a few markers.
-set rerouted [llength $added]
-if {[llength $added]} {
-  # A pin that still has no access point stops the router. Its net loses its
-  # wire and the router starts again, a few times at most.
+# A pin that still has no access point stops the router, also on nets
+# that the ECO did not touch (the marked-net round on run B24). The
+# pin's cell loses the wires of its nets and the router starts again, a
+# few times at most.
+proc eco_detailed_route {} {
+  global out block iteration_limit
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1 {*}$iteration_limit} message]
@@ -434,6 +432,15 @@ if {[llength $added]} {
       utl::warn FLW 47 "Attempt $attempt: $pin had no access point, its cell's nets are routed again."
     }
   }
+}
+
+# ROUTING
+# With cells added or resized, their nets are routed. With none, the
+# marked-net rounds below take what the detailed routing stage left (its
+# report), so that a swaps-only ECO can still clear a few markers.
+set rerouted [llength $added]
+if {[llength $added]} {
+  eco_detailed_route
   lassign [eco_markers $out/5_3_eco_drc.rpt] violations marked
   utl::info FLW 21 "$violations routing violations after detailed route of the ECO."
 } else {
@@ -486,7 +493,7 @@ for {set round 1} {$violations && [llength $marked] && $round <= 2} {incr round}
     global_route -end_incremental -allow_congestion -congestion_iterations 5 {*}$route_args
   }
   utl::warn FLW 74 "Round $round: [llength $marked] nets named by the router's markers are routed again: [join $marked { }]."
-  detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1 {*}$iteration_limit
+  eco_detailed_route
   lassign [eco_markers $out/5_3_eco_drc.rpt] violations marked
   utl::info FLW 21 "$violations routing violations after detailed route of the ECO."
 }
