@@ -33,6 +33,7 @@ SIGNAL_LAYERS := M2-M5
 CLOCK_LAYERS := M4-M5
 TIMING_REPAIR := 1
 LEVEL_DRT_END_ITER := 30
+LEVEL_ECO_REPAIR := 0
 else ifeq ($(LEVEL),itc_top)
 MACROS := fakeregfile_64x64
 OTHER_MACROS := $(BANK_MACROS)
@@ -45,6 +46,7 @@ SIGNAL_LAYERS := M2-M7
 CLOCK_LAYERS := M4-M7
 TIMING_REPAIR := 1
 LEVEL_DRT_END_ITER := 10
+LEVEL_ECO_REPAIR := 1
 else
 $(error LEVEL must be itc_bank or itc_top)
 endif
@@ -204,10 +206,13 @@ $(B)/5_2_route.odb: $(SUMS)/drt
 # level's iteration limit.
 ECO_ROUNDS ?= 3
 export ECO_ROUNDS
-# ECO_REPAIR=0 keeps the swaps alone, which move no wire, for a routed
-# database whose router cannot take further cells (record of B19 to B22).
-ECO_REPAIR ?= 1
-export ECO_REPAIR
+# ECO_REPAIR=0 keeps the swaps alone, which move no wire. It is the bank's
+# setting: on its routed database (runs B23 and B24) the ECO's router
+# stalled at about 2,000 markers in the middle data channel's mouth after
+# repair had added 6 cells and resized 82, from 2 markers before the ECO.
+# It goes to the ECO stage alone, not to the environment, so that a make of
+# one level does not hand its setting to the other.
+ECO_REPAIR ?= $(LEVEL_ECO_REPAIR)
 .PHONY: eco
 eco: $(B)/5_3_eco.odb
 
@@ -216,7 +221,7 @@ $(SUMS)/eco: $(B)/5_2_route.odb FORCE
 
 $(B)/5_3_eco.odb: $(SUMS)/eco
 	$(call run,5_3_eco_extract,$(OPENROAD) flow/eco_extract.tcl)
-	$(call run,5_3_eco,DRT_END_ITER=$(DRT_END_ITER) $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco,DRT_END_ITER=$(DRT_END_ITER) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl)
 	@grep -h "FLW-0044\|FLW-0045\|FLW-0021" $(B)/5_3_eco.log
 	@head -4 $(B)/5_3_eco_timing.txt
 

@@ -399,9 +399,9 @@ proc eco_markers {report} {
 }
 
 # A pin that still has no access point stops the router, also on nets
-# that the ECO did not touch (the marked-net round on run B24). The
-# pin's cell loses the wires of its nets and the router starts again, a
-# few times at most.
+# that the ECO did not touch (B24's ECO, and a round on its marked nets).
+# The pin's cell loses the wires of its nets and the router starts again,
+# a few times at most.
 proc eco_detailed_route {} {
   global out block iteration_limit
   for {set attempt 1} {1} {incr attempt} {
@@ -435,21 +435,20 @@ proc eco_detailed_route {} {
 }
 
 # ROUTING
-# With cells added or resized, their nets are routed. With none, the
-# marked-net rounds below take what the detailed routing stage left (its
-# report), so that a swaps-only ECO can still clear a few markers.
+# With cells added or resized, their nets are routed, and the marked-net
+# rounds below take what the router leaves. With none, the routing stays as
+# the detailed routing stage left it: on run B24 a round on the 2 nets that
+# its 2 markers named lost a flop's pin access (DRT-1231) and ended at 110
+# markers after 14 iterations, in the middle data channel's mouth.
 set rerouted [llength $added]
 if {[llength $added]} {
   eco_detailed_route
   lassign [eco_markers $out/5_3_eco_drc.rpt] violations marked
   utl::info FLW 21 "$violations routing violations after detailed route of the ECO."
 } else {
-  file delete $out/5_3_eco_drc.rpt
-  lassign [eco_markers $out/5_2_route_drc.rpt] violations marked
-  utl::info FLW 79 "No cell changed; the detailed routing stage left $violations markers."
-  if {$violations && [llength $marked]} {
-    set rerouted 1
-  }
+  set violations 0
+  set marked {}
+  utl::info FLW 79 "No cell changed, so the routing stays as it is."
 }
 
 # MARKED NETS

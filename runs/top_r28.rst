@@ -98,7 +98,63 @@ hold -12.1 ps at SS and -1.8 ps at FF::
    shift slow setup WNS 443.8 TNS 0.0 hold WNS -12.1 TNS -12.1
    shift fast setup WNS 460.4 TNS 0.0 hold WNS -1.8 TNS -1.8
 
-The layout picture is ``runs/itc_top_r28_final.png``. R28 has had no sign-off run. What is open: the 183 markers (a route that the ECO's
-rounds on the marked nets do not change), setup on the L2 return registers, and
-sign-off of R28 on B22.
+The layout picture is ``runs/itc_top_r28_final.png``.
+
+Sign-off of R28 on B22
+----------------------
+
+``signoff run signoff/itc_top.toml -D build_dir=<R28> -D bank_dir=<B22> -j 6
+--record``, 2 h 11 min, alone on the machine at first and beside bank run B24 later:
+
+.. code-block:: text
+
+   SIGNOFF FAIL itc_top (not signed off): 21 passed; failed: routing, drc, lvs; open: ir, slack, clocks, electrical, levels
+
+* routing, drc and lvs failed only because their pending rows (R26's figures) had
+  nothing left to hold: sign-off's own routing check, the deck on 430 of the die's
+  2,146 windows and the trace of the GDS's metal to the cells' pins found no item.
+  The router's report of the ECO still names 183 markers; sign-off's routing check
+  failed no item on the final database.
+* slack: setup -66.0 ps at SS on 5 endpoints, ``l2_ret_data[39]`` to
+  ``u_miss_seq.ret_data[39]`` through the port buffer and two hold buffers (121 and
+  189 ps); hold -5.6 ps at SS, -1.2 ps at TT and -2.1 ps at FF on
+  ``l2_ret_data[75]``; shift hold -12.1 ps at SS (``u_regs.request`` to the register
+  file's synchronizer) and -5.1 ps at FF (``ahb_hwdata[27]``).
+* clocks: port skew 55.5 ps at SS against 50 ps (24 of 2,273 port registers,
+  ``u_miss_seq.ret_data[308]`` latest); clock slew 85.8 ps at TT against 60 ps on 3
+  pins (``bank_rst_n[3]``'s register).
+* electrical: 382 pins over the slew limit at SS, 109 at TT and 101 at FF, the worst
+  ``l2_port_buffer_173/A`` at 0.697 ns, on the L2 input port nets.
+* ir: 3.578% on VDD and 4.652% on VSS at ``u_pred.g_macro[0]``, as R26 (the same
+  grid) against the top's share of 1.6%.
+* levels: the bank's GDS has no sign-off run of its own that passed.
+* equiv, gatesim (24 runs), bench, coverage, mutants, crossings, grid, power,
+  placement, constraints, exceptions and goals passed.
+
+``runs/signoff.csv`` holds R28's figures from this run.
+
+The project's own checks on R28 and B22 (``make flat_timing``, ``make budget_check``,
+``make hit_path`` with ``FLAT_TOP`` and ``FLAT_BANK`` on the two final databases):
+
+.. code-block:: text
+
+   FLAT func slow setup WNS -85.4 TNS -280.8 violating 17 crossing WNS 25.3
+   FLAT func slow hold WNS -10.1 TNS -126.9 violating 32 crossing WNS -10.1
+   FLAT func fast hold WNS -22.6 TNS -1621.5 violating 153 crossing WNS -22.6
+   FLAT shift slow hold WNS -12.7 TNS -12.7 violating 1 crossing WNS 9.9
+   FLAT shift fast hold WNS -22.6 TNS -81.6 violating 10 crossing WNS -22.6
+   BUDGET func slow setup worst -84.8 ps (u_bank3/miss_id[0]) hold worst -91.3 ps (u_bank2/res_entry[1]) over 207 no_figure 0
+   BUDGET func fast setup worst 8.1 ps (u_bank3/scan_out[7]) hold worst -64.8 ps (u_bank1/res_entry[2]) over 442 no_figure 0
+   BUDGET shift slow setup worst -108.2 ps (u_bank3/miss_id[0]) hold worst -69.3 ps (u_bank2/res_entry[1]) over 63 no_figure 4788
+
+bist gave func's figures. Flat, the worst setup path is sign-off's, 19 ps worse; the
+worst hold path at FF crosses into a bank, ``cmd_kind[7]`` to ``u_bank3/e2_kind[1]``,
+with the bank's register clocked 109 ps after the top's. The hit path is met in
+every segment at SS and FF: the least setup slack is E3 to E4 at +13.6 ps, the least
+hold slack E2 to E3 at +8.0 ps at FF. The hit path report had stopped on the
+scheduler's last stage, which synthesis now names after ``expect_bank`` and
+``expect_valid`` (fixed at f214e49).
+
+What is open: setup and hold on the L2 return inputs, the slew of the L2 input port
+nets, port skew, the top's drop, and the flat hold misses into the banks.
 
