@@ -633,6 +633,18 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - not counted
      - not counted
      - `B19 to B22 <bank_b22.rst>`_
+   * - B24
+     - 1d085a2 (routing), ECO with swaps alone (``ECO_REPAIR=0``, the bank's setting from 97e18b8)
+     - itc_bank
+     - B22's global route, detailed routing to 30 iterations, ECO of SLVT swaps alone; B24's full ECO stopped
+     - -28.0 / -28.0 (extracted, final); -33.0 at global routing after repair
+     - -35.6
+     - +10.8 (slow), -5.5 (fast), final
+     - 0 before and after repair
+     - 2 router markers after 30 iterations (B22: 122 after 10); the full ECO's router stalled at 1,986; a round on the 2 marked nets ended at 110
+     - as B22
+     - as B22
+     - `B24 <bank_b24.rst>`_
    * - R28
      - 6af053f to the tree views and routing, d738e6c for the ECO on B22's routed views
      - itc_top
