@@ -97,4 +97,5 @@ chains (553 or 554 cells) without a mismatch, and ``make clock_report`` gives
 ``rt_clk`` 293.8 to 417.2 ps at SS and 165.6 to 250.0 ps at FF over 478 buffers, the
 routed clock 7.6 ps later than the estimate on average.
 
-The top's sign-off on this bank is in the record of R28.
+The top's own checks on this bank are in the record of R28; its sign-off on this bank
+was cut off before it ended.

@@ -653,7 +653,7 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - -1,136.6 after the tree; -18,478.8 at global routing
      - +18.0 (slow), +3.0 (fast) after hold repair; -13.0 (slow), -21.0 (fast) at global routing; -52.2 (slow), -41.4 (fast) extracted before the ECO; 9,971 hold cells after the tree
      - 0 before and after repair
-     - 29,174 after the router's first pass, 0 markers after 6 iterations (87 min); the ECO's router 1,216 after its first pass, 183 after ten iterations and after two rounds on the marked nets; setup -65.8, hold -6.4 (slow) and -1.2 (fast) extracted after the ECO and in the final report, shift hold -12.1 (slow)
+     - 29,174 after the router's first pass, 0 markers after 6 iterations (87 min); the ECO's router 1,216 after its first pass, 183 after ten iterations and after two rounds on the marked nets; setup -65.8, hold -6.4 (slow) and -1.2 (fast) extracted after the ECO and in the final report, shift hold -12.1 (slow); sign-off on B22: SIGNOFF FAIL, 21 checks pass, setup -66.0, hold -5.6 (slow), -2.1 (fast); its sign-off on B24 was cut off
      - not counted
      - not counted
      - `R28 <top_r28.rst>`_

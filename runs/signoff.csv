@@ -7,13 +7,13 @@ itc_bank,core_area_um2,21041.3
 itc_bank,die_area_um2,22340.6
 itc_bank,excepted_endpoints,0
 itc_bank,exceptions,8
-itc_bank,hold_slack_ns,-0.005504
+itc_bank,hold_slack_ns,-0.005541
 itc_bank,period_ns,1
-itc_bank,power_mw,63.8319
+itc_bank,power_mw,63.8325
 itc_bank,setup_slack_ns,-0.027904
 itc_bank,synth_cells,21943
 itc_bank,timed_endpoints,31829
-itc_bank,wire_length_um,321533
+itc_bank,wire_length_um,321546
 itc_top,bench_cycles,5497
 itc_top,bench_lookups_per_kcycle,2000
 itc_top,bench_return_sectors_per_kcycle,981.1

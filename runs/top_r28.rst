@@ -158,3 +158,38 @@ scheduler's last stage, which synthesis now names after ``expect_bank`` and
 What is open: setup and hold on the L2 return inputs, the slew of the L2 input port
 nets, port skew, the top's drop, and the flat hold misses into the banks.
 
+
+R28 on B24
+----------
+
+B24 shares B22's abstract, placement and tree, and differs in its detailed routing
+and the wires that follow from it. R28's files were taken as they are with B24's
+views, and the top's GDS was streamed again with B24's (3,303,097 instances). The
+project's own checks on that pair:
+
+.. code-block:: text
+
+   FLAT func slow setup WNS -86.2 TNS -294.7 violating 18
+   FLAT func slow hold WNS -10.1
+   FLAT func fast hold WNS -22.6 violating 154
+   FLAT shift slow hold WNS -12.7
+   FLAT shift fast hold WNS -22.6
+
+* ``make flat_timing``: within 1 ps of the figures on B22, the worst hold at FF on
+  ``cmd_kind[7]`` to ``u_bank3/e2_kind[1]`` again.
+* ``make hit_path``: met at SS and FF, the least setup slack E3 to E4 at +13.6 ps at
+  SS and the least hold slack E2 to E3 at +8.0 ps at FF; its bad case fails.
+* ``make scan_sim``: all 38 chains of the top shift without a mismatch in 3,874
+  cycles (1,630 s).
+* ``make clock_report``: ``rt_clk`` 473.2 to 702.4 ps at SS and 306.8 to 591.6 ps at
+  FF over 1,623 buffers, the routed clock 19.6 ps earlier than the tree's estimate on
+  average; ``hclk`` 152.9 to 189.4 ps at SS.
+* ``scripts/check_top_floorplan.tcl`` on the final database: every item passes,
+  SLVT 3,279 of 61,559 cells (5.3%), channels 11.964 um.
+* ``make ir_split`` on B24's sign-off and R28's on B22: bank 0.390% (pass), top
+  4.652% (fail), sum 5.042% (fail).
+
+The budget check on this pair and the sign-off of R28 on B24's views and GDS
+(``-j 8 --record``) were cut off with the machine before they ended; the sign-off had
+passed its power check at 47 minutes. Neither has a result, and ``runs/signoff.csv``
+keeps R28's figures from its sign-off on B22 and B24's own.
