@@ -217,13 +217,22 @@ ECO_REPAIR ?= $(LEVEL_ECO_REPAIR)
 eco: $(B)/5_3_eco.odb
 
 $(SUMS)/eco: $(B)/5_2_route.odb FORCE
-	$(call checksum,$< flow/eco_extract.tcl flow/eco.tcl $(wildcard flow/$(LEVEL)/route.tcl) $(COMMON) $(MODE_SDCS) $(BLOCK_VIEWS),LEVEL ECO_ROUNDS ECO_REPAIR SIGNAL_LAYERS CLOCK_LAYERS DRT_END_ITER,openroad -version;)
+	$(call checksum,$< flow/eco_extract.tcl flow/eco.tcl flow/supply_stacks.tcl $(wildcard flow/$(LEVEL)/route.tcl) $(COMMON) $(MODE_SDCS) $(BLOCK_VIEWS),LEVEL ECO_ROUNDS ECO_REPAIR SIGNAL_LAYERS CLOCK_LAYERS DRT_END_ITER,openroad -version;)
 
 $(B)/5_3_eco.odb: $(SUMS)/eco
 	$(call run,5_3_eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call run,5_3_eco,DRT_END_ITER=$(DRT_END_ITER) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl)
 	@grep -h "FLW-0044\|FLW-0045\|FLW-0021" $(B)/5_3_eco.log
 	@head -4 $(B)/5_3_eco_timing.txt
+
+# The ECO's supply via stack step on the routed database: a marker report
+# whose short has no box must stop it, a short away from every stack must be
+# left, and the routing stage's own supply shorts must each take out one
+# stack and leave no supply shape at them (tests/cases/supply_stacks.tcl).
+.PHONY: supply_stacks_cases
+supply_stacks_cases: $(B)/5_2_route.odb
+	$(call run,supply_stacks_cases,CASE_DB=$< CASE_REPORT=$(B)/5_2_route_drc.rpt $(OPENROAD) tests/cases/supply_stacks.tcl)
+	@grep "^CASE" $(B)/supply_stacks_cases.log
 
 # FINISHING
 # Fill, the final database, netlist and parasitics, then the GDS.

@@ -497,6 +497,38 @@ for {set round 1} {$violations && [llength $marked] && $round <= 2} {incr round}
   utl::info FLW 21 "$violations routing violations after detailed route of the ECO."
 }
 
+# SUPPLY VIA STACKS
+# A short between a signal wire and a supply via stack can be left by the
+# router where a wire passes a strap's landing: on run B24 the router left
+# 2 M3 shorts after 30 iterations, each wire 4 nm into the M3 landing of a
+# VDD stack from an M5 strap down to an M2 rail at the middle data
+# channel's mouth, and routing those nets again lost a flop's pin access
+# (110 markers). Each rail meets a strap every 3.6 um, so a stack that such
+# a short touches is taken out, via by via, where its rail keeps a stack at
+# another strap; no signal wire moves. A short that touches no stack, or a
+# stack whose rail has no other, is left and stays in the report. The die
+# is then checked again by the router's own check.
+source $flow_dir/supply_stacks.tcl
+
+if {$rerouted} {
+  set marker_report $out/5_3_eco_drc.rpt
+} else {
+  set marker_report $out/5_2_route_drc.rpt
+  file delete $out/5_3_eco_drc.rpt
+}
+set shorts [supply_shorts $marker_report]
+if {[llength $shorts]} {
+  utl::info FLW 83 "[llength $shorts] shorts of signal wires with a supply in $marker_report."
+  set centres [remove_supply_stacks $shorts]
+  if {[llength $centres]} {
+    set found [check_stack_boxes $out/5_3_eco_drc.rpt $centres]
+    lassign [eco_markers $marker_report] violations marked
+    set violations [expr {$violations - [llength $centres] + $found}]
+    utl::info FLW 84 "[llength $centres] supply via stacks taken out; the router's check finds $found items within 2 um of them."
+    utl::info FLW 21 "$violations routing violations after the supply via stacks were taken out."
+  }
+}
+
 # The database is written ahead of extraction, which drops the router's
 # patches. Written after it, R25's top and B4's bank reached sign-off with
 # thousands of corner-spacing items that their routers had not reported
