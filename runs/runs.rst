@@ -645,6 +645,18 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - as B22
      - as B22
      - `B24 <bank_b24.rst>`_
+   * - B25
+     - eabc783 up to the ECO, 75688c8 for the ECO and later stages
+     - itc_bank
+     - B24 rebuilt from an empty build folder; the ECO takes out the two VDD via stacks that the router's shorts touch
+     - -28.0 / -28.0 (extracted, final), as B24
+     - -35.6
+     - +10.8 (slow), -5.5 (fast), final
+     - 0 before and after repair
+     - 2 router markers after 30 iterations, as B24; 0 after the two stacks were taken out; sign-off: routing, lvs and drc clean
+     - as B22
+     - as B22
+     - `B25 <bank_b25.rst>`_
    * - R28
      - 6af053f to the tree views and routing, d738e6c for the ECO on B22's routed views
      - itc_top

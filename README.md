@@ -12,7 +12,7 @@ full scan and an L-shaped outline that wraps the core's box-test unit.
 ![itc_top's final database, the four banks and the predictor macros in blue, the top's cells in orange, the notch at the upper right (run R28, its tree and routing at 6af053f and its ECO and final stages at d738e6c on the bank of run B22, drawn by flow/image.py)](runs/itc_top_r28_final.png)
 
 The design is **not signed off**. `make` builds both levels from the RTL. The runs
-of record are the bank's B24 and the top's R28, whose sign-off ran on B22's bank.
+of record are the bank's B25 and the top's R28, whose sign-off ran on B22's bank.
 
 **RTL.** The bank's victim choice sees the touches of the two operations ahead of a
 probe, and its pending table holds 16 misses, so that the return carries 981.1
@@ -20,28 +20,29 @@ sectors per 1,000 cycles at T = 28 with every lookup missing at a random bank an
 (942.5 with 12 entries; bench `test=fill_stream`). The bank keeps its outline of
 183.06 x 122.04 um (22,341 um2) at 53.71% utilization.
 
-**Bank (run B24).** Its M5 supply straps stand every 3.6 um, with one pair over the
-middle of the tag column, where sign-off's drop check feeds the tag ways' current
-(0.390% in its sign-off, within the 0.4% share). The global router keeps a
-tenth of M3 and M5 and leaves no overflow before or after repair (setup -33.0 ps at
-SS after repair). The detailed router runs up to 30 iterations and leaves 2 markers,
-M3 shorts to VDD at the middle data channel's mouth. The ECO swaps 746 cells to SLVT
-and moves no wire: with repair after routing, the ECO's router stalls at about 2,000
-markers at that mouth (runs B23 and B24). Extracted, B24 misses setup by 28.0 ps at
-SS on `rst_n` to a queue entry's clock gate and hold by 5.5 ps at FF on scan-in
-endpoints (estimated). B24's sign-off gave SIGNOFF FAIL with 23 checks passed: drc failed only on
-a pending row that had nothing left to hold (the deck found no item in the 50 of the
-die's 247 windows that it ran; the row is removed), and routing (2 shorts), lvs (one
-short, VDD to those two nets), slack (setup -27.9 ps at SS, hold -5.5 ps at FF) and
-electrical (149 slew pins at SS) are open. IR (0.390% on VDD, 0.387% on VSS), port
-skew (32.0 ps) and clock slew (43.5 ps) pass (record of B24).
+**Bank (run B25).** Its M5 supply straps stand every 3.6 um, with one pair over the
+middle of the tag column, where sign-off's drop check feeds the tag ways' current. The
+global router keeps a tenth of M3 and M5 and leaves no overflow before or after repair
+(setup -33.0 ps at SS after repair). The detailed router runs up to 30 iterations and
+leaves 2 markers, M3 shorts of signal wires 4 nm into two VDD via stacks at the middle
+data channel's mouth; the ECO takes those two stacks out, since their rails keep five
+others each, and the router's check then finds nothing about them. The ECO swaps 746
+cells to SLVT and moves no wire: with repair after routing, the ECO's router stalls
+at about 2,000 markers at that mouth (runs B23 and B24). B25's sign-off gave SIGNOFF
+FAIL with 24 checks passed: routing and lvs failed only on pending rows that had
+nothing left to hold (the rows are removed), drc found no item, and slack (setup
+-27.9 ps at SS on `rst_n` to a queue entry's clock gate, hold -5.5 ps at FF on
+scan-in endpoints, estimated) and electrical (149 slew pins at SS) are open. IR
+(0.390% on VDD against the 0.4% share), port skew (32.0 ps) and clock slew (43.5 ps)
+pass (record of B25).
 
 **Top (run R28).** The top's floorplan, tree and routing used the views of the bank's
 tree stage; global routing left no overflow and detailed routing no marker. Its ECO,
 on B22's routed views, took 15 delay buffers out at the bank pins, swapped 2,488
 cells to SLVT and added 148 hold buffers; its router's report then names 183 markers,
-which the marked-net rounds did not change. B24 shares B22's abstract, placement and
-tree, so the top stands on it unchanged, with its GDS streamed again with B24's.
+which the marked-net rounds did not change. B24 and B25 share B22's abstract,
+placement and tree, so the top stands on them unchanged; its own checks below ran with
+B24's GDS streamed in.
 `make` builds the top on the bank's routed views from its floorplan on, so R28's tree
 and routing, made on the tree-stage views to start early (the abstract is the same
 file), are not what `make` gives.
@@ -54,7 +55,8 @@ endpoints (an L2 return input through its port buffer and two hold buffers), hol
 85.8 ps at TT on 3 pins, 382 slew pins at SS on the L2 input port nets, the drop
 (3.578% on VDD and 4.652% on VSS at the predictor's first macro, against the top's
 1.6%) and levels (the bank's GDS has no passing sign-off). A sign-off of R28 on B24's
-views and GDS was cut off before it ended and has no result (record of R28).
+views and GDS was cut off before it ended and has no result, and R28 has had no
+sign-off on B25 (record of R28).
 
 **Own checks** on R28 with B24's views and GDS (record of R28): all 38 scan chains
 of the top shift without a mismatch in 3,874 cycles; `rt_clk` reaches the registers in
@@ -67,7 +69,7 @@ and hold by 10.1 ps at SS and 22.6 ps at FF (154 endpoints, the worst into `u_ba
 whose register is clocked 109 ps after the top's), and shift hold by 12.7 ps at SS and
 22.6 ps at FF. The IR split fails (bank 0.390%, top 4.652%, sum 5.042% against 2%).
 The budget check ran on R28 with B22 only: 207 pin checks over in `func` at SS and 442
-at FF, 4,788 pins without a figure in `shift`. On B24 alone: all 8 chains shift,
+at FF, 4,788 pins without a figure in `shift`. On B25 alone: all 8 chains shift,
 `rt_clk` 293.8 to 417.2 ps at SS and 165.6 to 250.0 ps at FF over 478 buffers, and the
 floorplan check passes (57.67% utilization, SLVT 797 of 29,036 cells, 2.7%).
 
@@ -93,24 +95,24 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Top outline | L in 578 x 361 um, notch 40% x 45% kept free | passes | R09, `make check_top` |
 | Channels between banks | at most 12 um | 11.964 um in the row (R09: 11.958 um by `make check_top`) | R27 floorplan log, R09 |
 | Scan chains | 8 per bank, 6 at the top, within 5% | 8 of 553 or 554 (0.18%), 6 of 1,928 or 1,929 (0.05%) | B22, R28 (scan stage logs) |
-| Scan shift of the routed bank netlist | every chain shifts without a mismatch | 8 of 8 | B24, `make scan_sim` |
-| SLVT share | at most 25% of cells | bank 2.7% final (797 of 29,036), top 5.3% final (3,279 of 61,559) | B24, R28, `scripts/check_floorplan.tcl`, `scripts/check_top_floorplan.tcl` |
+| Scan shift of the routed bank netlist | every chain shifts without a mismatch | 8 of 8 | B25, `make scan_sim` |
+| SLVT share | at most 25% of cells | bank 2.7% final (797 of 29,036), top 5.3% final (3,279 of 61,559) | B25, R28, `scripts/check_floorplan.tcl`, `scripts/check_top_floorplan.tcl` |
 | Bank cells | 21,000 planned (corrected from 23,000) | 21,943 at synthesis with 16 pending entries, 20,558 logic cells at sign-off (B11: 21,953; 20,221 with 12 entries in R04) | B22, B11 |
 | Top cells | 40,000 planned (corrected from 16,000) | 41,047 at synthesis, 47,562 placed | R09 |
 | Mutants caught | at least 85% | main bench alone: bank 27 of 30 (90.0%) and control draw 18 of 20 (90.0%), top 27 of 30 (90.0%) and control draw 18 of 20 (90.0%), the top's two control mutants left proved to change no output; with the fault bench: bank 30 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | `signoff run --only lock,design,bench,mutants` on 5bbd757, with `coverage` added at the top, `make mutant_proofs` |
 | Coverage, lines and branches | at least 90% | 98.9% and 98.5% by the main bench, 99.5% and 99.3% with the fault bench | `signoff run --only coverage` on 5bbd757 |
 | BIST on the gate netlists | all 42 macros pass within 20,000 cycles | 5,189 cycles from 4 starts, routed netlists of both levels; a stuck cell in one macro of each kind is reported alone (fail bits 11, 25, 39, 41) | R21, R22, `make gate_bist` (record of BIST on the routed netlists) |
 | Gate simulation, top's synthesized netlist | every run from three random starts and all ones | 11 of 11 pass | `signoff run --only gatesim` on b555ba8 (final netlist not built) |
-| Gate simulation, routed bank netlist | every run from three random starts and all ones | passes, 24 runs (R19: 22 of 22 items, 88 runs) | B24 (record of B24), `signoff run` |
+| Gate simulation, routed bank netlist | every run from three random starts and all ones | passes, 24 runs (R19: 22 of 22 items, 88 runs) | B25 (record of B25), `signoff run` |
 | Gate simulation, bank's synthesized netlist | every run from three random starts and all ones | 12 of 12 pass, `test=bank_ports` included | `signoff run --only gatesim` on 5bbd757 (final netlist not built) |
 | Bank clock tree at SS and FF, func and bist | setup and hold met | setup +13.8 ps, hold +13.7 ps (estimated, placement parasitics) | R16 |
-| Bank clock insertion, extracted | balanced | rt_clk 293.8 to 417.2 ps at SS, 165.6 to 250.0 ps at FF, 478 buffers, 7.6 ps later than the tree's estimate on average | B24, `make clock_report` |
-| Bank port skew, sign-off | port registers within 50 ps of their mean | 32.0 ps at SS, clock slew 43.5 ps (B15: 51.1 ps, B11: 92.0 ps) | B24 (record of B24), `signoff run` |
+| Bank clock insertion, extracted | balanced | rt_clk 293.8 to 417.2 ps at SS, 165.6 to 250.0 ps at FF, 478 buffers, 7.6 ps later than the tree's estimate on average | B25, `make clock_report` |
+| Bank port skew, sign-off | port registers within 50 ps of their mean | 32.0 ps at SS, clock slew 43.5 ps (B15: 51.1 ps, B11: 92.0 ps) | B25 (record of B25), `signoff run` |
 | Bank global routing | no overflow, gated before detailed routing | B22: 0 gcells before and after repair, with a tenth of M3 and M5 kept (with a fifth on the 3.6 um grid, five result nets detoured 350 um and setup missed by 273.1 ps, B20) | B22, B20 (record of B19 to B22) |
-| Bank detailed routing | no violation | 2 M3 shorts to a VDD via stack at the middle data channel's mouth after 30 iterations (open; B22: 122 markers after 10) | B24 (record of B24) |
-| Bank setup and hold, sign-off | met in every mode and corner | setup -27.9 ps at SS on 2 endpoints (`rst_n` to a queue entry's clock gate), hold -5.5 ps at FF on 3 scan-in endpoints, after an ECO of swaps alone (estimated, open; B19's full ECO on the old grid: -4.7 ps and 0.0 ps) | B24 (record of B24), `signoff run` |
-| Bank IR drop | 0.4% share | 0.390% on VDD, 0.387% on VSS at tag way 0, with M5 straps every 3.6 um and a pair over the tag column's middle (B15: 0.82% VDD, 0.85% VSS) | B24 (record of B24), `signoff run` |
-| Bank sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; drc failed only on a stale pending row (no item in the 50 windows run; the row is removed); routing (2 shorts), lvs (1 short), slack (-27.9 ps) and electrical (149 slew pins) open; equiv, gatesim, bench, coverage, mutants, ir, clocks, grid, power and goals pass (B22: FAIL, 21 pass) | B24 (record of B24) |
+| Bank detailed routing | no violation | none: the router's 2 M3 shorts after 30 iterations, each into a VDD via stack at the middle data channel's mouth, are cleared by the ECO, which takes the two stacks out; sign-off's routing, drc and lvs checks find no item (B24: 2 shorts; B22: 122 markers after 10 iterations) | B25 (record of B25) |
+| Bank setup and hold, sign-off | met in every mode and corner | setup -27.9 ps at SS on 2 endpoints (`rst_n` to a queue entry's clock gate), hold -5.5 ps at FF on 3 scan-in endpoints, after an ECO of swaps alone (estimated, open; B19's full ECO on the old grid: -4.7 ps and 0.0 ps) | B25 (record of B25), `signoff run` |
+| Bank IR drop | 0.4% share | 0.390% on VDD, 0.387% on VSS at tag way 0, with M5 straps every 3.6 um and a pair over the tag column's middle (B15: 0.82% VDD, 0.85% VSS) | B25 (record of B25), `signoff run` |
+| Bank sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; routing and lvs failed only on stale pending rows (no item; the rows are removed); slack (-27.9 ps) and electrical (149 slew pins) open; equiv, gatesim, bench, coverage, mutants, drc, ir, clocks, grid, power and goals pass (B24: FAIL, 23 pass; B22: FAIL, 21 pass) | B25 (record of B25) |
 | Top clock tree, every mode at SS and FF | setup and hold met | setup -58.8 ps, hold +18.0 ps at SS after the tree and hold repair (4,682 buffers added, 9,971 hold cells in all), on the bank's tree-stage views (estimated) | R28 (record of R28) |
 | Top global routing | no overflow | 0 gcells before and after repair; setup -168.2 ps, hold -13.0 ps at SS and -21.0 ps at FF on the global routes (estimated) | R28 (record of R28) |
 | Top detailed routing | no violation | no marker after the router ended by itself; after the ECO its report names 183 markers, and sign-off's routing, drc and lvs checks find no item | R28 (record of R28) |
@@ -126,7 +128,7 @@ those figures are estimates. Runs R04 and R09 are recorded under `runs/`.
 | Hit path, flat | every stage met at SS and FF | met: least setup slack +13.6 ps (E3 to E4 at SS), least hold slack +8.0 ps (E2 to E3 at FF) | R28 on B24, `make hit_path` |
 | Hand-off views | built and read back | 13 of 13 views read back, 6 bad files fail | R22 and R21 databases, `make handoff` (hand-off note) |
 | Top gate simulation and coverage, routed netlist | as in the limits | gatesim (24 runs), coverage and mutants pass | R28 on B22, `signoff run` |
-| IR split | bank 0.4%, top 1.6%, sum at most 2% | not met: bank 0.390% (B24), top 3.578% on VDD and 4.652% on VSS at the predictor's first macro (R28), sum 5.042%, with the grid fed under the bump pads | B24, R28, `make ir_split` |
+| IR split | bank 0.4%, top 1.6%, sum at most 2% | not met: bank 0.390% (B25), top 3.578% on VDD and 4.652% on VSS at the predictor's first macro (R28), sum 5.042%, with the grid fed under the bump pads | B24, R28, `make ir_split` (B25's bank drop is B24's) |
 
 The four-state reset simulation in Icarus passes: no control output of the top is
 unknown after reset (`make reset_sim`). Both protocol models pass, and each catches
@@ -159,8 +161,9 @@ come since, both to simulation-only assertions, which synthesis does not read:
 | `make ci-flow` | the bank through global placement and scan stitching, with the floorplan and scan check |
 | `make reset_sim` | the four-state reset simulation of the top |
 | `make bench_targets` | hit latency and BIST cycles from a sign-off bench run |
-| `make cts`, `make route`, `make eco`, `make final`, `make gds` | clock tree, global and detailed routing, the ECO (SLVT swap on failing setup paths, then hold buffers routed incrementally), fill and extraction, GDS of a level |
+| `make cts`, `make route`, `make eco`, `make final`, `make gds` | clock tree, global and detailed routing, the ECO (SLVT swap on failing setup paths, then hold buffers routed incrementally at the top, and the supply via stacks that the router's shorts touch taken out), fill and extraction, GDS of a level |
 | `make gate_bist` | the bench's BIST test on the final netlists of both levels, and its bad cases: a tied write enable, and a stuck cell in one macro of each kind, each reported alone |
+| `make supply_stacks_cases` | the ECO's step that takes out a supply via stack at a router's short, on the routed bank: a report without a box, a short away from every stack, and the router's own shorts |
 | `make flat_timing`, `make budget_check`, `make hit_path` | flat timing of both levels with extracted parasitics, each bank pin's budget in all four places, and the slack of each stage of the hit path |
 | `make cut_table` | the wires across each cut line of a level against the tracks that global routing sees there |
 | `$PYTHON_EXE scripts/congestion_map.py DEF REPORT PNG` | the global router's overflow drawn over the macros (`runs/itc_top_congestion.png` from R24, `runs/itc_bank_congestion.png` from B3, which has none; R25's router wrote no report, having no overflow) |
@@ -209,8 +212,9 @@ The routing misses stand in `signoff/pending` with their figures.
 - Detailed routing starts only on a global route without overflow, at both levels
   (`ALLOW_OVERFLOW=1` on make's command line lets a trial go past the gate). The
   router stops after 30 iterations on the bank and after 10 on the top
-  (`DRT_END_ITER`): B24's router left 2 shorts after 30, and R28's ended by itself
-  with no marker after 6.
+  (`DRT_END_ITER`): B25's router left 2 shorts into VDD via stacks after 30, which
+  the ECO clears by taking those stacks out, and R28's ended by itself with no marker
+  after 6.
 - The bank's ECO swaps cells on failing setup paths to SLVT and moves no wire
   (`ECO_REPAIR=0`, the bank's setting): with setup and hold repair after routing, its
   router stalls at about 2,000 markers at the middle data channel's mouth (B23, B24).
