@@ -93,5 +93,17 @@ scan_sim`` shifts all 8 chains (553 or 554 cells) without a mismatch; ``make
 clock_report`` gives ``rt_clk`` 293.8 to 417.2 ps at SS and 165.6 to 250.0 ps at FF
 over 478 buffers, the routed clock 7.6 ps later than the estimate on average.
 
+A hold-only trial
+-----------------
+
+A trial on a copy of B25's routed database repaired hold alone after the swaps (an
+``ECO_REPAIR=hold`` setting, tried outside the committed flow and not kept): 4 hold
+buffers, no cell resized. Its router stopped on a pin without access point
+(DRT-1231 on ``u_queue.g_entry[13].id_q[0]/D``, a flop that the ECO had not touched,
+as in B24's marked-net round), routed that flop's nets again, and went from 145
+violations after its first pass to 413 after its first iteration, in the rows at
+y 109 to 110 um. It was stopped there. So B25's hold miss at FF stands, and any ECO
+that routes at all on this bank meets that pin first.
+
 The layout picture is ``runs/itc_bank_b25_final.png``. The top has not been built on
 B25 with a sign-off run.
