@@ -102,8 +102,22 @@ buffers, no cell resized. Its router stopped on a pin without access point
 (DRT-1231 on ``u_queue.g_entry[13].id_q[0]/D``, a flop that the ECO had not touched,
 as in B24's marked-net round), routed that flop's nets again, and went from 145
 violations after its first pass to 413 after its first iteration, in the rows at
-y 109 to 110 um. It was stopped there. So B25's hold miss at FF stands, and any ECO
-that routes at all on this bank meets that pin first.
+y 109 to 110 um. It was stopped there. So B25's hold miss at FF stands.
+
+Three probes in sessions of their own, 3 to 6 threads, looked for the cause:
+
+* ``detailed_route`` on B25's routing stage database (no swap) and on its ECO
+  database, with nothing changed, each stopped at once on DRT-1231 at the same pin.
+  So the pin loses its access point in any session that reads the routed database,
+  whatever the ECO does.
+* With that pin's net alone (``net3309``) unrouted on the ECO database, the router
+  found access, left 45 violations after its first pass, and at its next iteration
+  stopped on DRT-1231 at another queue flop, ``u_queue.g_entry[5].id_q[13]/SE``.
+
+The ECO frees every net of such a cell, its clock leaf and scan enable too, which
+puts hundreds of wires back in those rows; freeing the named pin's net alone came
+further but met the next queue flop. Why the queue flops' pins lose access on the
+routed database has not been found.
 
 The layout picture is ``runs/itc_bank_b25_final.png``. The top has not been built on
 B25 with a sign-off run.
