@@ -669,3 +669,15 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - not counted
      - not counted
      - `R28 <top_r28.rst>`_
+   * - R29
+     - 75688c8
+     - itc_top
+     - by make on B25's routed views; not finished (detailed routing started)
+     - -12.1 / -12.1 after the tree and hold repair; -252.3 at global routing
+     - -32.1 after the tree; -39,917.9 at global routing
+     - +18.8 (slow), +5.3 (fast) after hold repair; -23.4 (slow), -22.5 (fast) at global routing; 10,683 hold cells
+     - 0 before and after repair
+     - not reached in this record
+     - not counted
+     - not counted
+     - `R29 <top_r29.rst>`_

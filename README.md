@@ -221,6 +221,10 @@ The routing misses stand in `signoff/pending` with their figures.
   The top's ECO also repairs hold with buffers against the extracted parasitics in
   `func` and `bist` and routes the changed nets again; `shift` hold is not repaired
   there. Slew and setup buffering after detailed routing are not done.
+- A top run as `make` builds it, on B25's routed views (R29), met setup within
+  12.1 ps after its tree and hold repair but missed it by 252.3 ps at global routing,
+  on the register file's counter path through three hold buffers of 84 ps each, with
+  no overflow; it had no routed database when this was written (record of R29).
 - The top's registers are clocked 19.6 ps earlier on the routed wires than the tree's
   estimate on average (R28, `make clock_report`). The flat timing's worst hold miss
   at FF runs into `u_bank3`, whose register is clocked 109 ps after the top's
