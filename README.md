@@ -218,6 +218,10 @@ The routing misses stand in `signoff/pending` with their figures.
 - The bank's ECO swaps cells on failing setup paths to SLVT and moves no wire
   (`ECO_REPAIR=0`, the bank's setting): with setup and hold repair after routing, its
   router stalls at about 2,000 markers at the middle data channel's mouth (B23, B24).
+  Any detailed routing on the routed bank, even with nothing changed, stops first on
+  a queue flop's pin without access point (DRT-1231), and freeing that cell's nets is
+  what sends the router up: a hold-only trial with 4 buffers rose from 145 to 413
+  violations (record of B25). The cause is not found.
   The top's ECO also repairs hold with buffers against the extracted parasitics in
   `func` and `bist` and routes the changed nets again; `shift` hold is not repaired
   there. Slew and setup buffering after detailed routing are not done.
