@@ -114,6 +114,11 @@ Three probes in sessions of their own, 3 to 6 threads, looked for the cause:
   found access, left 45 violations after its first pass, and at its next iteration
   stopped on DRT-1231 at another queue flop, ``u_queue.g_entry[5].id_q[13]/SE``.
 
+* ``pin_access`` alone, in sessions of their own on the tree, global routing and
+  routing stage databases (2 threads each), ended without error on all three, so the
+  pin loses its access point inside ``detailed_route`` on a routed database, not in
+  the pin access analysis.
+
 The ECO frees every net of such a cell, its clock leaf and scan enable too, which
 puts hundreds of wires back in those rows; freeing the named pin's net alone came
 further but met the next queue flop. Why the queue flops' pins lose access on the
