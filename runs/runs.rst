@@ -677,7 +677,7 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
      - -32.1 after the tree; -39,917.9 at global routing
      - +18.8 (slow), +5.3 (fast) after hold repair; -23.4 (slow), -22.5 (fast) at global routing; 10,683 hold cells
      - 0 before and after repair
-     - not reached in this record
+     - 29,915 after the router's first pass, 6,603 after its first iteration; still routing when recorded
      - not counted
      - not counted
      - `R29 <top_r29.rst>`_

@@ -24,5 +24,7 @@ Every SRAM path rests on the typical-only views, so the slack figures are estima
   ``l2_ret_data[101]`` to ``u_miss_seq.ret_data[101]`` at SS (R28: -168.2, -13.0,
   -21.0).
 
-Detailed routing had started when this record was written; R29 has no routed
-database, ECO or sign-off in this record.
+* Detailed routing: 29,915 violations after the first pass and 6,603 after the
+  first iteration, 42 minutes for that iteration, up to 27.7 GB (R28: 29,174 and
+  6,414). It was still routing when this record was written, so R29 has no routed
+  database, ECO or sign-off in this record.
