@@ -672,12 +672,12 @@ involves an SRAM path is an estimate. Area is standard-cell area without macros.
    * - R29
      - 75688c8
      - itc_top
-     - by make on B25's routed views; not finished (detailed routing started)
+     - by make on B25's routed views; routed, ECO not run
      - -12.1 / -12.1 after the tree and hold repair; -252.3 at global routing
      - -32.1 after the tree; -39,917.9 at global routing
      - +18.8 (slow), +5.3 (fast) after hold repair; -23.4 (slow), -22.5 (fast) at global routing; 10,683 hold cells
      - 0 before and after repair
-     - 29,915 after the router's first pass, 6,603 after its first iteration; still routing when recorded
+     - 29,915 after the router's first pass, 1 marker after 10 iterations (124.5 min); the ECO was stopped at the hand-in
      - not counted
      - not counted
      - `R29 <top_r29.rst>`_

@@ -24,7 +24,19 @@ Every SRAM path rests on the typical-only views, so the slack figures are estima
   ``l2_ret_data[101]`` to ``u_miss_seq.ret_data[101]`` at SS (R28: -168.2, -13.0,
   -21.0).
 
-* Detailed routing: 29,915 violations after the first pass and 6,603 after the
-  first iteration, 42 minutes for that iteration, up to 27.7 GB (R28: 29,174 and
-  6,414). It was still routing when this record was written, so R29 has no routed
-  database, ECO or sign-off in this record.
+* Detailed routing: the router ended at its limit of 10 iterations in 124.5 minutes,
+  up to 27.7 GB, with 1 marker (R28: 0 after 6 iterations):
+
+  .. code-block:: text
+
+     29915 6603 4971 312 15 2 2 1 1 1 1
+     violation type: Metal Spacing
+       srcs: obstruction: (30 times) net:net30705
+       bbox = (346.7390, 203.4240) - (346.8000, 203.4480) on Layer M4
+
+* The ECO started on this routing and was stopped at the hand-in, in its first
+  minutes, so R29 has no ECO, final database or sign-off in this record. The next
+  run of ``make LEVEL=itc_top gds`` starts again from the ECO if the build folder
+  is kept.
+
+The layout picture of R29's routing stage is ``runs/itc_top_r29_route.png``.

@@ -9,7 +9,7 @@ prefetch predictor, the AHB-Lite register port and the test controller. It is bu
 ASAP7 for `rt_clk` at 1.0 GHz at SS (0.63 V, 100 C), with 42 SRAMs behind BIST collars,
 full scan and an L-shaped outline that wraps the core's box-test unit.
 
-![itc_top's final database, the four banks and the predictor macros in blue, the top's cells in orange, the notch at the upper right (run R28, its tree and routing at 6af053f and its ECO and final stages at d738e6c on the bank of run B22, drawn by flow/image.py)](runs/itc_top_r28_final.png)
+![itc_top after detailed routing, the four banks and the predictor macros in blue, the top's cells in orange, the notch at the upper right (run R29 at 75688c8 on the bank of run B25, drawn by flow/image.py from its routing stage; R28's final database is runs/itc_top_r28_final.png)](runs/itc_top_r29_route.png)
 
 The design is **not signed off**. `make` builds both levels from the RTL. The runs
 of record are the bank's B25 and the top's R28, whose sign-off ran on B22's bank.
@@ -228,7 +228,8 @@ The routing misses stand in `signoff/pending` with their figures.
 - A top run as `make` builds it, on B25's routed views (R29), met setup within
   12.1 ps after its tree and hold repair but missed it by 252.3 ps at global routing,
   on the register file's counter path through three hold buffers of 84 ps each, with
-  no overflow; it had no routed database when this was written (record of R29).
+  no overflow; its detailed router ended with 1 marker after 10 iterations, and it
+  has had no ECO or sign-off (record of R29).
 - The top's registers are clocked 19.6 ps earlier on the routed wires than the tree's
   estimate on average (R28, `make clock_report`). The flat timing's worst hold miss
   at FF runs into `u_bank3`, whose register is clocked 109 ps after the top's
